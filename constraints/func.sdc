@@ -1,0 +1,85 @@
+# Mojarra-DCE functional mode
+
+# Core clock
+create_clock -name core_clk -period 943 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Management clock
+create_clock -name mgmt_clk -period 3200 [get_ports mgmt_clk]
+set_clock_uncertainty -setup 96 [get_clocks mgmt_clk]
+set_clock_uncertainty -hold 8 [get_clocks mgmt_clk]
+
+# Propagate once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold scan shift off in this mode
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a typical view only, so their delays and checks are derated by 10%.
+set macro_masters [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_masters
+set_timing_derate -late 1.10 -cell_delay $macro_masters
+set_timing_derate -early 0.90 -cell_check $macro_masters
+set_timing_derate -late 1.10 -cell_check $macro_masters
+
+# Count port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set mgmt_outside [at_mean_arrival mgmt_clk]
+
+# Record input, west edge
+set rec_inputs [get_ports rec_* -filter "direction == input"]
+set_input_delay {*}$core_outside -max 425 $rec_inputs
+set_input_delay {*}$core_outside -min 0 $rec_inputs
+
+# rec_ready is a status output read by the record source, so it is timed with the record interface's outside budget.
+set_output_delay {*}$core_outside -max 425 [get_ports rec_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports rec_ready]
+
+# Defect and action output, east edge
+set_output_delay {*}$core_outside -max 380 [get_ports act_*]
+set_output_delay {*}$core_outside -min 0 [get_ports act_*]
+
+# Event FIFO read side, north edge
+set evt_inputs [get_ports evt_* -filter "direction == input"]
+set evt_outputs [get_ports evt_* -filter "direction == output"]
+set_input_delay {*}$mgmt_outside -max 1600 $evt_inputs
+set_input_delay {*}$mgmt_outside -min 0 $evt_inputs
+set_output_delay {*}$mgmt_outside -max 1600 $evt_outputs
+set_output_delay {*}$mgmt_outside -min 0 $evt_outputs
+
+# Scan ports in functional mode
+set_input_delay {*}$core_outside -max 300 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Reset pins are asserted asynchronously and released through a reset synchronizer in each domain, so only their wire is bounded.
+set reset_ports [get_ports {core_rst_n mgmt_rst_n}]
+set_max_delay 943 -ignore_clock_latency -from $reset_ports
+# Reset assertion is asynchronous and has no hold requirement.
+set_false_path -hold -from $reset_ports
+
+# The event FIFO's Gray pointers and reset release cross into the other domain through two-flop synchronizers. Gray pointer skew must stay under one core period.
+set sync_first [get_pins *_sync.sync_first*/D]
+set_max_delay 943 -ignore_clock_latency -from [all_clocks] -to $sync_first
+# A synchronizer's first stage samples asynchronous data, so the crossing has no hold requirement.
+set_false_path -hold -to $sync_first
+
+# Lock-up latches carry scan data only, which no flop captures while scan_en is 0. Their path into the other clock's domain is bounded like the FIFO's crossings instead of being timed against an unrelated edge.
+set_max_delay 943 -ignore_clock_latency -through [get_pins scan_lockup_*/Q]
+# The same path has no hold requirement in this mode.
+set_false_path -hold -through [get_pins scan_lockup_*/Q]

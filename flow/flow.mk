@@ -1,0 +1,87 @@
+# Mojarra-DCE physical design targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_CORES ?= 8
+FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FLOW_PLATFORM := $(FLOW_ROOT)/build/platform/asap7
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/mojarra_dce/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/mojarra_dce/$(FLOW_VARIANT)
+
+# The platform's list with its hold cells (HB*) freed after synthesis, DFFHQx4 barred, and SDF and ICG kept
+# out of synthesis. It goes on make's command line because the platform overwrites it.
+FLOW_DONT_USE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* INVxp*_ASAP7* O2A1O1*xp*_ASAP7* \
+  OAI*xp*_ASAP7* HAxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* XNOR2xp*_ASAP7* \
+  XOR2xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  MOJARRA_ROOT=$(FLOW_ROOT) \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_CORES) \
+  VERILOG_FILES="$(FLOW_VERILOG)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Synthesis keeps the hold cells barred, so that ABC does not take them for buffers.
+FLOW_ORFS_SYNTH = $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE) HB*_ASAP7*"
+
+FLOW_OPENROAD = env MOJARRA_ROOT=$(FLOW_ROOT) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
+
+.PHONY: platform platform-selftest synth floorplan place ci-place cts route final timing-report check-floorplan check-floorplan-selftest
+
+# Technology set-up
+platform: $(FLOW_PLATFORM)/.complete
+
+$(FLOW_PLATFORM)/.complete: $(FLOW_ROOT)/scripts/setup_platform.sh
+	$(FLOW_ROOT)/scripts/setup_platform.sh $(FLOW_PLATFORM)
+	touch $@
+
+# Show that a netlist naming the withdrawn shape does not link
+platform-selftest: platform
+	mkdir -p $(FLOW_WORK)/selftest
+	printf 'module withdrawn_probe (input clk);\n  fakeram_256x128 u_macro (.clk(clk));\nendmodule\n' > $(FLOW_WORK)/selftest/withdrawn_probe.v
+	FLOW_NETLIST=$(FLOW_WORK)/selftest/withdrawn_probe.v $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/withdrawn_link.tcl
+
+# Stages
+synth: platform
+	$(FLOW_ORFS_SYNTH) synth
+	FLOW_STAGE=synth $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_vt.tcl
+
+floorplan: synth
+	$(FLOW_ORFS) floorplan
+
+place: floorplan
+	$(FLOW_ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	FLOW_STAGE=place $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_vt.tcl
+
+cts: place
+	$(FLOW_ORFS) cts
+
+route: cts
+	$(FLOW_ORFS) route
+
+final: route
+	$(FLOW_ORFS) finish
+
+# Placement checks for CI
+ci-place: place
+	$(FLOW_ROOT)/flow/ci_place.sh $(FLOW_RESULTS) $(FLOW_LOGS)
+
+# Worst setup paths at SS by register group, on the placed database or FLOW_STAGE_ODB
+FLOW_STAGE_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+timing-report:
+	SLOW_LIB_FILES="$$(ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
+	  $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)" \
+	  FLOW_ODB=$(FLOW_STAGE_ODB) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_stages.tcl
+
+# Floorplan and scan targets on the placed database
+check-floorplan:
+	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# Show that the floorplan check fails on a planted fault
+check-floorplan-selftest:
+	$(FLOW_ROOT)/flow/check_floorplan_selftest.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/selftest

@@ -1,0 +1,40 @@
+# Mojarra-DCE threshold-voltage share
+
+set stage $::env(FLOW_STAGE)
+set results $::env(FLOW_RESULTS)
+set platform $::env(FLOW_PLATFORM)
+set limit_pct 25.0
+
+# Read the stage's database
+if {$stage eq "synth"} {
+  read_db $results/1_synth.odb
+} else {
+  read_db $results/3_3_place_gp.odb
+}
+
+# Count standard cells by Vt, leaving out taps, fill and macros
+set counts [dict create L 0 SL 0 other 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[regexp {_ASAP7_75t_(SL|L)$} [$master getName] -> vt]} {
+    dict incr counts $vt
+  } else {
+    dict incr counts other
+  }
+}
+set total [expr {[dict get $counts L] + [dict get $counts SL] + [dict get $counts other]}]
+set share [expr {100.0 * [dict get $counts SL] / max($total, 1)}]
+set report [format "vt: %s: %d cells, LVT %d, SLVT %d (%.1f%%), other %d" $stage $total \
+  [dict get $counts L] [dict get $counts SL] $share [dict get $counts other]]
+puts $report
+set out [open $results/vt_$stage.txt w]
+puts $out $report
+close $out
+
+# Hold the SLVT share to the specification's limit
+if {$share > $limit_pct} {
+  puts [format "vt: FAIL SLVT share %.1f%% is over %.0f%%" $share $limit_pct]
+  exit 1
+}
+puts [format "vt: PASS SLVT share %.1f%% is within %.0f%%" $share $limit_pct]
