@@ -30,7 +30,7 @@ step "tools" bash scripts/check_tools.sh
 
 # Judge lock, design, bench and mutants
 step "sign-off lock, design, bench, mutants" \
-  signoff run $config --only lock,design,bench,mutants --out build/signoff/ci
+  signoff run $config --only lock,design,bench,mutants -j 8 --out build/signoff/ci
 
 # Run the flow through global placement with its own checks
 step "flow through global placement" make ci-place
