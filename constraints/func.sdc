@@ -32,7 +32,6 @@ set_timing_derate -late 1.05 -net_delay
 set macro_masters [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_masters
 set_timing_derate -late 1.10 -cell_delay $macro_masters
-set_timing_derate -early 0.90 -cell_check $macro_masters
 set_timing_derate -late 1.10 -cell_check $macro_masters
 
 # Count port budgets from the mean clock arrival
@@ -73,11 +72,16 @@ set_max_delay 943 -ignore_clock_latency -from $reset_ports
 # Reset assertion is asynchronous and has no hold requirement.
 set_false_path -hold -from $reset_ports
 
+# Synchronizer first stages by receiving clock
+set core_sync_first [get_pins {*u_read_ready_sync.sync_first*/D *u_read_gray_sync.sync_first*/D}]
+set mgmt_sync_first [get_pins {*u_write_ready_sync.sync_first*/D *u_write_gray_sync.sync_first*/D}]
+
 # The event FIFO's Gray pointers and reset release cross into the other domain through two-flop synchronizers. Gray pointer skew must stay under one core period.
-set sync_first [get_pins *_sync.sync_first*/D]
-set_max_delay 943 -ignore_clock_latency -from [all_clocks] -to $sync_first
-# A synchronizer's first stage samples asynchronous data, so the crossing has no hold requirement.
-set_false_path -hold -to $sync_first
+set_max_delay 943 -ignore_clock_latency -from [get_clocks mgmt_clk] -to $core_sync_first
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $mgmt_sync_first
+# A synchronizer's first stage samples the other clock's data asynchronously, so the crossing has no hold requirement.
+set_false_path -hold -from [get_clocks mgmt_clk] -to $core_sync_first
+set_false_path -hold -from [get_clocks core_clk] -to $mgmt_sync_first
 
 # Lock-up latches carry scan data only, which no flop captures while scan_en is 0. Their path into the other clock's domain is bounded like the FIFO's crossings instead of being timed against an unrelated edge.
 set_max_delay 943 -ignore_clock_latency -through [get_pins scan_lockup_*/Q]

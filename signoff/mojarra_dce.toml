@@ -2,9 +2,9 @@ include = "signoff/mojarra_dce.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/mojarra_dce/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mojarra_dce/base/6_final.odb"
-gds = "build/flow/results/asap7/mojarra_dce/base/6_final.gds"
+synth = "build/flow_full/results/asap7/mojarra_dce/base/1_2_yosys.v"
+odb = "build/flow_full/results/asap7/mojarra_dce/base/6_final.odb"
+gds = "build/flow_full/results/asap7/mojarra_dce/base/6_final.gds"
 
 # project models of the macros: plain overwrite, unknown read data after a deselected cycle
 [[macro]]
@@ -22,3 +22,63 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# scan is inserted on the database after synthesis and held off in functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after global placement"
+
+# lock-up latches where a chain changes clock domain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lock-up latch holds scan data for half a cycle where a chain passes from one clock to the other"
+
+# event FIFO pointers and readiness flags, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_fifo.write_gray", "u_event_fifo.read_gray", "u_event_fifo.write_pointer[6]", "u_event_fifo.read_pointer[6]",
+        "u_event_fifo.u_write_reset.reset_n_out", "u_event_fifo.u_read_reset.reset_n_out"]
+gated_by = ["u_event_fifo.u_write_reset.reset_n_out", "u_event_fifo.u_read_reset.reset_n_out"]
+reason = "Gray-coded FIFO pointers and each side's reset release, cleared by the receiving side's own FIFO reset; synthesis merges the Gray pointer's top bit with the binary pointer's, which is equal"
+
+# reset pins, asserted asynchronously and released through a synchronizer in each domain
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "either pin resets the core domain and both FIFO sides, each through its own reset synchronizer"
+
+# scan ports in functional mode: held by scan_en = 0, timed on core_clk
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# rec_ready, a status output timed with the record interface's outside budget
+[[timing.port]]
+name = "rec_ready"
+modes = ["func"]
+output_ns = [0.0, 0.425]
+load_ff = 5.0
+
+# clock and reset pins in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# every port in scan shift, where the functional budgets are kept or widened
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
