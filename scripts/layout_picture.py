@@ -1,4 +1,4 @@
-# Mojarra-DCE layout picture
+# Mojarra-DCE layout picture (draws doc/layout.png, which is generated and committed)
 import os
 import pya
 

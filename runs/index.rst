@@ -1,0 +1,50 @@
+Mojarra-DCE runs
+================
+
+One row per run that reached a stage. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and the specification's uncertainty; before the
+clock tree it uses ideal clocks and placement parasitics, so it is an
+estimate. The macros have typical-only views, so every figure that includes
+a macro path is an estimate too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 10 10 10 9 8 17
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - synth-01
+     - e6a731c
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 32,005 cells, 12,904 um2 with macros
+   * - place-01
+     - e6a731c
+     - global placement
+     - +131.7
+     - 0
+     - -6.8 (FF, before repair)
+     - not routed
+     - not routed
+     - core 225.9 x 112.6 um, 53.2%
+
+Records
+-------
+
+- `synth-01 <synth-01.rst>`_: first full-size synthesis and the choice of
+  ``CONTEXTS``.
+- `place-01 <place-01.rst>`_: placement at 943 ps with scan flops and clock
+  gates, and the worst path of each pipeline stage.
+- `ci-01 <ci-01.rst>`_: the first landing check, in which early sign-off
+  failed on port entries and an early check derate.
