@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/mojarra_dce.toml
 JOBS ?= 8
 
-.PHONY: all ci bench lock layout-picture
+.PHONY: all ci bench lock layout-picture four-state four-state-selftest scan-shift scan-shift-selftest
 
 all: bench
 
@@ -27,3 +27,18 @@ LAYOUT_ODB ?= build/flow/results/asap7/mojarra_dce/base/3_3_place_gp.odb
 layout-picture:
 	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_BOXES=build/layout_boxes.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	LAYOUT_BOXES=build/layout_boxes.txt LAYOUT_PICTURE=doc/layout.png klayout -zz -r scripts/layout_picture.py
+
+# Four-state simulation: no control output unknown after reset
+four-state:
+	bash scripts/four_state_sim.sh
+
+four-state-selftest:
+	bash scripts/four_state_sim.sh --selftest
+
+# Scan shift through every chain of the placed netlist
+SCAN_ODB ?= build/flow/results/asap7/mojarra_dce/base/3_3_place_gp.odb
+scan-shift:
+	bash scripts/scan_shift_sim.sh $(SCAN_ODB)
+
+scan-shift-selftest:
+	bash scripts/scan_shift_sim.sh --selftest $(SCAN_ODB)

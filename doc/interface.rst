@@ -606,5 +606,9 @@ Scan
 
 In functional operation ``scan_en`` is 0 and ``scan_in`` is ignored. With
 ``scan_en`` at 1, every flip-flop shifts in one of 8 chains from
-``scan_in[k]`` to ``scan_out[k]``. The chain list is a hand-off file of the
+``scan_in[k]`` to ``scan_out[k]``, except the six flip-flops of the three
+reset synchronizers. Those keep their asynchronous reset, which no ASAP7
+scan flip-flop has. In shift mode both clock ports run at 100 MHz and both
+reset pins are held inactive. A lock-up latch adds no cycle where a chain
+passes from one clock to the other. The chain list is a hand-off file of the
 build.

@@ -32,6 +32,10 @@ step "tools" bash scripts/check_tools.sh
 step "sign-off lock, design, bench, mutants" \
   signoff run $config --only lock,design,bench,mutants -j 8 --out build/signoff/ci
 
+# Simulate four-state from unknown registers
+step "four-state simulation after reset" make four-state
+step "four-state simulation fails on a planted fault" make four-state-selftest
+
 # Run the flow through global placement with its own checks
 step "flow through global placement" make ci-place
 
@@ -42,6 +46,10 @@ step "early sign-off on the placed database" \
 # Hold the placed design to the floorplan and scan targets
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a planted fault" make check-floorplan-selftest
+
+# Shift every chain of the placed netlist
+step "scan shift through every chain" make scan-shift
+step "scan shift fails on a broken chain" make scan-shift-selftest
 
 echo "ci: finished in $(( $(date +%s) - started )) s"
 echo "ci: $passed passed, $failed failed"
