@@ -34,7 +34,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=core_reset", "+test=mgmt_reset", "+test=storm", "+test=errors", "+test=trail", "+test=degrade", "+test=suppress", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=core_reset", "+test=mgmt_reset", "+test=storm", "+test=errors", "+test=trail", "+test=degrade", "+test=suppress", "+test=profiles", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dce_model_pkg.sv",

@@ -113,6 +113,15 @@ module mojarra_dce_tb;
   int max_latency = 0;
   longint outputs_checked = 0;
 
+  // Output held while act_valid is low
+  logic [95:0] act_hold = '0;
+  longint act_hold_cycle = -1;
+  logic [1:0] act_hold_kind = '0;
+  longint idle_cycles_checked = 0;
+
+  // Levels whose profiles have DEGTHR 0 report no dDEG
+  bit deg_off = 0;
+
   // Sustained window
   bit window_open = 0;
   longint window_first = -1;
@@ -546,6 +555,11 @@ module mojarra_dce_tb;
     end
     o = queue.pop_front();
     latency = int'(cycle - o.t0);
+    if (deg_off && act_kind === 2'd0) begin
+      for (int level = 0; level < LEVELS; level++)
+        if (act_data[7*level+22] !== 1'b0 || act_data[79+level] !== 1'b0)
+          fail($sformatf("dDEG of level %0d in the output of the packet at cycle %0d with DEGTHR 0: %h", level, o.t0, act_data));
+    end
     if (act_kind !== o.kind || ((act_data ^ o.data) & ~o.mask) !== '0) begin
       fail($sformatf("output of the packet at cycle %0d: kind %0d data %h, expected kind %0d data %h (differing bits %h)",
                      o.t0, act_kind, act_data, o.kind, o.data, (act_data ^ o.data) & ~o.mask));
@@ -567,6 +581,33 @@ module mojarra_dce_tb;
     outputs_checked++;
     if (o.in_window)
       window_good++;
+  endfunction
+
+  // Keep the output just presented
+  function automatic void hold_output();
+    act_hold = act_data;
+    act_hold_kind = act_kind;
+    act_hold_cycle = cycle;
+  endfunction
+
+  // Check a cycle with act_valid low
+  // In a core reset the word clears at a reset edge, so until rec_ready rises
+  // either the last output or 0 is seen; afterwards only 0 until the next output.
+  function automatic void check_idle_output();
+    string history;
+    idle_cycles_checked++;
+    history = (act_hold_cycle < 0) ? "no output since the reset"
+                                  : $sformatf("last output kind %0d at cycle %0d", act_hold_kind, act_hold_cycle);
+    if (act_kind !== 2'd0)
+      fail($sformatf("act_kind %b with act_valid low (%s)", act_kind, history));
+    if (core_in_reset && act_data === '0) begin
+      act_hold = '0;
+      act_hold_cycle = -1;
+    end else if (act_data !== act_hold) begin
+      fail($sformatf("act_data %h with act_valid low, expected %h (%s, core reset %s)",
+                     act_data, act_hold, history, core_in_reset ? "in progress" : "released"));
+      act_hold = act_data;
+    end
   endfunction
 
   // Core-side monitor
@@ -605,17 +646,25 @@ module mojarra_dce_tb;
       release_count++;
     if (checks_on) begin
       if (core_grace) begin
-        if (act_valid === 1'b1)
+        if (act_valid === 1'b1) begin
           check_output(grace_outputs);
+          hold_output();
+        end else begin
+          check_idle_output();
+        end
         grace_outputs.delete();
         core_grace = 0;
         phase_known = 0;
         previous_seen = 0;
       end else begin
-        if (act_valid === 1'b1)
+        if (act_valid === 1'b1) begin
           check_output(expected_outputs);
-        else if (act_valid !== 1'b0)
+          hold_output();
+        end else if (act_valid !== 1'b0) begin
           fail("act_valid unknown");
+        end else begin
+          check_idle_output();
+        end
         if (core_rst_n === 1'b0 && rec_ready !== 1'b0)
           fail("rec_ready high during core reset");
         if (rec_ready !== 1'b0 && rec_ready !== 1'b1)
@@ -638,6 +687,10 @@ module mojarra_dce_tb;
     if (release_tracking && rec_ready === 1'b1) begin
       release_tracking = 0;
       core_in_reset = 0;
+      if (act_hold !== '0 && checks_on)
+        fail($sformatf("act_data %h when rec_ready rose after the core reset, expected 0 (last output at cycle %0d)", act_hold, act_hold_cycle));
+      act_hold = '0;
+      act_hold_cycle = -1;
       if (checks_on && (release_count < 2 || release_count > 3))
         fail($sformatf("rec_ready rose %0d cycles after the core reset release", release_count));
     end
@@ -913,12 +966,80 @@ module mojarra_dce_tb;
 
   bit traffic_stop = 0;
 
+  // Read the four monitor profiles
+  task automatic read_profiles(int context_id, int spacing = 2);
+    for (int profile = 0; profile < 4; profile++)
+      send(2'd2, read_req(context_id, 13, profile), spacing);
+  endtask
+
+  // Look up a grandparent through the parent copy of every context
+  // The last context fails, and no parent is written after the reset but the
+  // child's own, so every copy must show no valid grandparent.
+  task automatic grandparent_sweep();
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    int child;
+    quiet_levels(stat, bdi, bip);
+    stat[0] = 3'b111;
+    send(2'd1, cfg_level(CONTEXTS - 1, 0, 32'h0, 2, 0, 0, 0), 2);
+    for (int i = 0; i < 3; i++) begin
+      send(2'd0, plain_record(CONTEXTS - 1, mfas[CONTEXTS - 1], stat, bdi, bip, 0), 2);
+      mfas[CONTEXTS - 1] = mfas[CONTEXTS - 1] + 8'd1;
+    end
+    quiet_levels(stat, bdi, bip);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      child = (c == CONTEXTS - 2) ? CONTEXTS - 3 : CONTEXTS - 2;
+      send(2'd1, cfg_parent(child, c, 1), 2);
+      send(2'd0, plain_record(child, mfas[child], stat, bdi, bip, 0), 2);
+      mfas[child] = mfas[child] + 8'd1;
+    end
+    send(2'd1, cfg_reset(CONTEXTS - 1), 2);
+    send(2'd1, cfg_reset(CONTEXTS - 2), 2);
+    send(2'd1, cfg_reset(CONTEXTS - 3), 2);
+    progress("grandparent lookups through every parent copy");
+  endtask
+
+  // Run errored seconds on levels in modes 1 to 3 with the reset profiles
+  // Every profile has DEGTHR 0 after a core reset, so no dDEG may appear.
+  task automatic reset_profile_seconds(int first, int last, int seconds);
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    for (int c = first; c <= last; c++)
+      for (int level = 0; level < 4; level++)
+        send(2'd1, cfg_level(c, level, 32'h0, 1 + (c + level) % 3, (c + level) % 4, level, 0), 2);
+    deg_off = 1;
+    for (int s = 0; s < seconds; s++) begin
+      for (int r = 0; r < 3; r++)
+        for (int c = first; c <= last; c++) begin
+          quiet_levels(stat, bdi, bip);
+          for (int level = 0; level < LEVELS; level++)
+            bip[level] = (r + s + level) % 4 == 3 ? 4'd0 : 4'(urange(1, 15));
+          send(2'd0, plain_record(c, mfas[c], stat, bdi, bip, 0), 2, r == 0 && c == first && s % 2 == 1);
+          mfas[c] = mfas[c] + 8'd1;
+        end
+      if (s % 2 == 0)
+        pulse_second();
+    end
+    for (int c = first; c <= last; c += 5)
+      send(2'd2, read_req(c, 7 + c % 5, 0), 2);
+    idle(10);
+    deg_off = 0;
+    progress("no dDEG with the reset profiles");
+  endtask
+
   // Core reset in mid-traffic, short and long
-  task automatic core_reset_case(real width, bit train);
+  task automatic core_reset_case(real width, bit train, bit parents_to_last);
     int sent;
     line_init();
     provision_line(0, 31, 1);
     sweep(0, 31, 4);
+
+    // Point every parent copy at the last context, which a reset must undo
+    if (parents_to_last)
+      for (int c = 0; c < CONTEXTS; c++)
+        send(2'd1, cfg_parent(c, CONTEXTS - 1, 1), 2);
     drain_events();
 
     // Queue events in the FIFO
@@ -970,8 +1091,11 @@ module mojarra_dce_tb;
     // Check the reset state and run again
     for (int c = 0; c < CONTEXTS; c++)
       send(2'd2, read_req(c, 12, 0), 2);
+    read_profiles(0);
     read_context(1);
     read_context(6, 4);
+    grandparent_sweep();
+    reset_profile_seconds(0, 31, 3);
     provision_line(0, 31, 1);
     sweep(0, 31, 4);
     for (int i = 0; i < 200; i++)
@@ -981,10 +1105,10 @@ module mojarra_dce_tb;
   endtask
 
   task automatic test_core_reset();
-    core_reset_case(1.3, 0);
-    core_reset_case(60.0, 1);
-    core_reset_case(0.6, 1);
-    core_reset_case(25.0, 0);
+    core_reset_case(1.3, 0, 1);
+    core_reset_case(60.0, 1, 0);
+    core_reset_case(0.6, 1, 1);
+    core_reset_case(25.0, 0, 0);
   endtask
 
   // Management reset in mid-traffic
@@ -1268,6 +1392,57 @@ module mojarra_dce_tb;
 
   bit degrade_idle = 0;
 
+  // Give every context a second boundary carried by a packet of its own
+  // Each context's level 0 uses a profile with DEGTHR 1 and DEGM 1, so a
+  // second closed at the wrong record turns dDEG the wrong way.
+  task automatic boundary_sweep(int kind);
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    int c;
+    bit on_packet;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      c = (i * 77 + kind * 5) % CONTEXTS;
+      quiet_levels(stat, bdi, bip);
+
+      // Count an errored block, except in seconds in which the context is idle
+      if (i % 4 != 3) begin
+        bip[0] = 4'(1 + i % 15);
+        send(2'd0, plain_record(c, mfas[c], stat, bdi, bip, 0), 2);
+        mfas[c] = mfas[c] + 8'd1;
+      end
+
+      // Mark the boundary ahead of the packet, once or twice, or with it
+      on_packet = (i % 3 != 1);
+      if (!on_packet) begin
+        pulse_second();
+        if (i % 6 == 4) begin
+          idle(1);
+          pulse_second();
+        end
+      end
+
+      // Send the packet of the context that carries the boundary
+      bip[0] = (i % 5 == 0) ? 4'd2 : 4'd0;
+      case (kind)
+        0: begin
+          send(2'd0, plain_record(c, mfas[c], stat, bdi, bip, 0), 2, on_packet);
+          mfas[c] = mfas[c] + 8'd1;
+        end
+        1: send(2'd1, cfg_level(c, 0, 32'h0, 2, 3, 0, 0), 2, on_packet);
+        default: send(2'd2, read_req(c, 7, 0), 2, on_packet);
+      endcase
+
+      // Close the second at the next record and read the count back
+      bip[0] = (i % 2 == 0) ? 4'd1 : 4'd0;
+      send(2'd0, plain_record(c, mfas[c], stat, bdi, bip, 0), 2);
+      mfas[c] = mfas[c] + 8'd1;
+      send(2'd0, plain_record(c, mfas[c], stat, bdi, bip, 0), 2);
+      mfas[c] = mfas[c] + 8'd1;
+      send(2'd2, read_req(c, 7, 0), 2);
+    end
+  endtask
+
   task automatic test_degrade();
     send(2'd1, cfg_profile(0, 0, 3, 2, 0));
     send(2'd1, cfg_profile(0, 1, 20'hFFFFF, 1, 0));
@@ -1318,6 +1493,12 @@ module mojarra_dce_tb;
         mfas[c] = mfas[c] + 8'd1;
       end
       progress($sformatf("all contexts, second %0d", s));
+    end
+
+    // Carry boundaries on each context's own packets, in every group of 64
+    for (int kind = 0; kind < 3; kind++) begin
+      boundary_sweep(kind);
+      progress($sformatf("boundaries carried by packet kind %0d on every context", kind));
     end
 
     // Lower the window and threshold in mid-run
@@ -1444,6 +1625,168 @@ module mojarra_dce_tb;
       progress($sformatf("parent table round %0d", round));
     end
     drain_events();
+
+    // Keep every parent copy through later writes to its group
+    // The copies are written in groups of seven behind one clock gate. Every
+    // context but the last points at the last, which fails, and is looked up
+    // as the parent of the last after the writes, in both orders.
+    for (int c = 0; c < CONTEXTS; c++)
+      send(2'd1, cfg_reset(c), 2);
+    quiet_levels(stat, bdi, bip);
+    stat[0] = 3'b111;
+    send(2'd1, cfg_level(CONTEXTS - 1, 0, 32'h0, 2, 1, 0, 0), 2);
+    for (int i = 0; i < 3; i++) begin
+      send(2'd0, plain_record(CONTEXTS - 1, mfas[CONTEXTS - 1], stat, bdi, bip, 0), 2);
+      mfas[CONTEXTS - 1] = mfas[CONTEXTS - 1] + 8'd1;
+    end
+    for (int down = 0; down < 2; down++) begin
+      for (int i = 0; i < CONTEXTS - 1; i++)
+        send(2'd1, cfg_parent(down ? CONTEXTS - 2 - i : i, CONTEXTS - 1, 1), 2);
+      for (int c = 0; c < CONTEXTS - 1; c++) begin
+        send(2'd1, cfg_parent(CONTEXTS - 1, c, 1), 2);
+        send(2'd0, plain_record(CONTEXTS - 1, mfas[CONTEXTS - 1], stat, bdi, bip, 0), 2);
+        mfas[CONTEXTS - 1] = mfas[CONTEXTS - 1] + 8'd1;
+      end
+      progress($sformatf("parent copies after writes %s", down ? "downwards" : "upwards"));
+    end
+    drain_events();
+  endtask
+
+  // Return random packet bits that read like a profile write of a profile
+  function automatic logic [127:0] profile_lookalike(int context_id, int profile);
+    logic [127:0] d;
+    for (int k = 0; k < 4; k++)
+      d[32*k +: 32] = rand32();
+    d[7:0] = context_id;
+    d[11:8] = 4'd2;
+    d[17:16] = profile;
+    return d;
+  endfunction
+
+  // Run seconds of errored blocks on contexts whose levels use every profile
+  task automatic profile_seconds(int contexts[$], int seconds);
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    for (int s = 0; s < seconds; s++) begin
+      for (int r = 0; r < 4; r++)
+        foreach (contexts[i]) begin
+          int c;
+          c = contexts[i];
+          quiet_levels(stat, bdi, bip);
+          for (int level = 0; level < LEVELS; level++)
+            bip[level] = (r < (s + level + i) % 5) ? 4'(urange(1, 15)) : 4'd0;
+          send(2'd0, plain_record(c, mfas[c], stat, bdi, bip, 0), 2 + (r + i) % 2);
+          mfas[c] = mfas[c] + 8'd1;
+        end
+      pulse_second();
+    end
+  endtask
+
+  // Hold profile-write bits on the pins while rec_valid is low
+  task automatic lookalike_pins(int cycles);
+    rec_kind = 2'd1;
+    for (int i = 0; i < cycles; i++) begin
+      rec_data = cfg_profile(urange(0, CONTEXTS - 1), i % 4, urange(100, 900), urange(1, 15), 1);
+      @(negedge core_clk);
+    end
+    rec_kind = '0;
+    rec_data = '0;
+  endtask
+
+  // Monitor profile table against packets that look like profile writes
+  task automatic test_profiles();
+    int contexts[$];
+    int c;
+    logic [127:0] d;
+    contexts = '{3, 70, 141, 212, 255};
+    line_init();
+
+    // Write every profile from contexts of every group and read it back
+    for (int profile = 0; profile < 4; profile++)
+      send(2'd1, cfg_profile(64 * profile + 9, profile, 2 + profile, profile + 1, profile % 2), 2);
+    read_profiles(5);
+    foreach (contexts[i])
+      for (int level = 0; level < LEVELS; level++)
+        send(2'd1, cfg_level(contexts[i], level, 32'h0, 1 + (level + i) % 3, (level + i) % 4, level, 0), 2);
+    profile_seconds(contexts, 4);
+    drain_events();
+    progress("profiles written and used");
+
+    // Present packets whose bits read like profile writes
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        c = urange(0, CONTEXTS - 1);
+        send(2'd0, profile_lookalike(c, k % 4), 4);
+        send(2'd2, profile_lookalike(c, (k + 1) % 4), 4);
+        d = profile_lookalike(c, (k + 2) % 4);
+        d[11:8] = 4'd0;
+        d[14:12] = 3'(urange(0, 6));
+        send(2'd1, d, 4);
+        d = profile_lookalike(c, (k + 3) % 4);
+        d[11:8] = 4'd1;
+        send(2'd1, d, 4);
+        send(2'd3, cfg_profile(c, k % 4, 20'hABCDE, 15, 1), 4);
+        send(2'd1, profile_lookalike(c, k % 4), 4);
+        d = profile_lookalike(c, k % 4);
+        d[11:8] = 4'(urange(14, 15));
+        send(2'd2, d, 4);
+
+        // Break the spacing rule with a profile write
+        send(2'd0, line_record(c), 1);
+        send(2'd1, cfg_profile(c, (k + 1) % 4, 20'h12345, 9, 1), 4);
+        send(2'd2, read_req(c, 12, 0), 1);
+        send(2'd1, cfg_profile(c, (k + 2) % 4, 20'h54321, 7, 0), 4);
+        lookalike_pins(3);
+        idle(1);
+      end
+      read_profiles(urange(0, CONTEXTS - 1));
+
+      // Rewrite one profile so later lookalikes meet new values
+      send(2'd1, cfg_profile(urange(0, CONTEXTS - 1), round % 4, 1 + round % 3, round % 4, round % 2), 2);
+      read_profiles(urange(0, CONTEXTS - 1), 3);
+      foreach (contexts[i])
+        for (int level = 0; level < LEVELS; level++)
+          send(2'd1, cfg_level(contexts[i], level, 32'h0, 1 + (level + i) % 3, (level + i + round) % 4, level, 0), 2);
+      profile_seconds(contexts, 2);
+      drain_events();
+      progress($sformatf("lookalike round %0d", round));
+    end
+
+    // Turn detection off with DEGTHR 0 while dDEG is set, then keep it off
+    for (int profile = 0; profile < 4; profile++)
+      send(2'd1, cfg_profile(0, profile, 1, 1, 0), 2);
+    profile_seconds(contexts, 2);
+    for (int profile = 0; profile < 4; profile++)
+      send(2'd1, cfg_profile(0, profile, 0, profile * 2, 0), 2);
+    read_profiles(0);
+    profile_seconds(contexts, 8);
+    deg_off = 1;
+    profile_seconds(contexts, 4);
+    idle(10);
+    deg_off = 0;
+    drain_events();
+    progress("DEGTHR 0");
+
+    // Reset the core with a profile write presented during the reset
+    events_exact = 0;
+    #0.37;
+    core_rst_n = 0;
+    idle(2);
+    send(2'd1, cfg_profile(0, 1, 5, 5, 1), 2);
+    lookalike_pins(2);
+    core_rst_n = 1;
+    while (rec_ready !== 1'b1)
+      @(negedge core_clk);
+    send(2'd2, read_req(0, 13, 1), 2);
+    read_profiles(200);
+    idle(20);
+    events_exact = 1;
+    line_init();
+    reset_profile_seconds(0, 7, 3);
+    reset_profile_seconds(240, 255, 2);
+    drain_events();
+    progress("reset profiles");
   endtask
 
   // Mixed random traffic
@@ -1499,6 +1842,7 @@ module mojarra_dce_tb;
       "degrade": test_degrade();
       "suppress": test_suppress();
       "random": test_random();
+      "profiles": test_profiles();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -33,7 +33,7 @@ tree, routing and the full sign-off run are in progress; see Open items.
 | SLVT share | at most 25% of cells | 5.8% after placement (12.1% at synthesis) | place-01, e6a731c |
 | size | about 46,000 instances | 32,005 cells at synthesis with CONTEXTS 256, the largest size (short of the plan) | synth-01, e6a731c |
 | coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | signoff --only coverage, 16bf046 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | ci-01, e6a731c |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff --only mutants, HEAD_BENCH |
 | setup and hold, both modes, both corners | no violation | not run yet | |
 | static IR drop | at most 3% per rail | not run yet | |
 | idle power | at most 15% of full load | not run yet | |
@@ -82,13 +82,12 @@ survive a fresh checkout.
 
 ## Known weaknesses
 
-- Five mutants survive the bench, within the bars: a profile table load
-  enable stuck at 1, a second-flag hold term stuck at 1 in one group, a
-  parent-copy reset value in one group, the output data register's load
-  condition after reset, and the read-side FIFO reset synchronizer's first
-  stage released one mgmt_clk edge early. Better tests for the first four
-  are being added; the last changes no behaviour that the interface
-  defines.
+- Two mutants survive the bench, within the bars. One keeps a profile
+  table's clock gate open more often; the entry still loads only on a
+  profile write, so no output can differ. The other releases the read-side
+  FIFO reset synchronizer one mgmt_clk edge early; the interface gives no
+  cycle count for that release, and zero-delay simulation cannot show the
+  lost metastability stage.
 - The dDEG count saturates at 1,048,575. No bench run reaches it, because it
   needs more than a million records in one second; DEGTHR at that value is
   tested only as a threshold that is never met.
