@@ -33,7 +33,7 @@ tree, routing and the full sign-off run are in progress; see Open items.
 | SLVT share | at most 25% of cells | 5.8% after placement (12.1% at synthesis) | place-01, e6a731c |
 | size | about 46,000 instances | 32,005 cells at synthesis with CONTEXTS 256, the largest size (short of the plan) | synth-01, e6a731c |
 | coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | signoff --only coverage, 16bf046 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff --only mutants, HEAD_BENCH |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff --only mutants, dbf2ad0 |
 | setup and hold, both modes, both corners | no violation | not run yet | |
 | static IR drop | at most 3% per rail | not run yet | |
 | idle power | at most 15% of full load | not run yet | |
