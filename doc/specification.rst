@@ -344,3 +344,138 @@ take ``rec_valid`` itself as their enable, which has about 440 ps of slack to
 its gates. The FIFO's read pointer, output and skid registers take enables
 that depend on ``evt_ready``, which arrives 1.6 ns into a 3.2 ns mgmt_clk
 cycle and leaves about 1.5 ns.
+
+Size
+----
+
+The first full-size synthesis (run synth-01) gave 32,005 cells with the 13
+macros at ``CONTEXTS`` 256. The plan's figure of about 46,000 instances is
+not reached even at the largest size, so ``CONTEXTS`` stays at 256, and
+nothing was added or removed to reach the planned count.
+
+Floorplan
+---------
+
+The outline is twice as wide as tall and is sized so that standard cells
+(with scan flip-flops) and macros fill 53% of the core. For the netlist of
+run place-01 that gives a core of 225.9 x 112.6 um (25,432 um2) inside a die
+of 229.96 x 116.98 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - item
+     - size
+     - derivation
+   * - west strip
+     - 20 um
+     - the 266 input and hold flip-flops at the ``rec_*`` pins take about
+       5% of it; the rest holds the pin buffers and the address fan-out to
+       all 12 macros
+   * - pin channel of a facing pair
+     - 16 um
+     - two pin edges carry 2 x 139 pins; half the M3 and M5 tracks take them
+       out vertically in 11.4 um, and a 1 um halo on each side and a row
+       long enough for its taps give 16 um
+   * - gap between pairs
+     - 0
+     - the pairs stand back to back, because the row between them would be
+       under 3 um and get no tap
+   * - macro halo
+     - 1 um
+     - clears the macros' M4 pin stubs and the macro grid's M5 straps;
+       row pieces under 14 um beside a macro are removed, since they would
+       get no tap
+   * - middle band
+     - about 28 um
+     - ``state_q``, ``next_q``, the forward select and the level monitors
+       between the two macro rows
+   * - east region
+     - about 57 um
+     - server table, suppression, event builder, FIFO macro in the
+       north-east corner under the ``evt_*`` pins, ``act_q`` along the east
+       edge
+
+The state slices stand in two rows: slices 0 to 5 along the south edge and
+6 to 11 along the north edge, so that slice ``k`` and slice ``k+6`` share a
+column. Each row is three facing pairs, mirrored (MY) then unrotated (R0),
+so that the two pin edges of a pair share one channel. Macros are never
+rotated, because their pins are on M4, which runs horizontally. Macro
+origins sit on the M4 track grid, so every macro pin is on a track.
+
+``core_clk`` enters on the south edge in the pin channel between slices 2
+and 3, about 18 um west of the centre, so that the port registers at the
+west and east edges see similar insertion delay. No channel falls at the
+exact centre.
+
+Power grid and layers
+---------------------
+
+Signals route on M1 to M7; M8 and M9 carry power only, and the M9 straps are
+the block's power pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layer
+     - width
+     - pitch
+     - role
+   * - M1, M2
+     - rails
+     -
+     - standard-cell rows
+   * - M5
+     - 0.12 um
+     - 2.16 um
+     - also the macro grid over all 13 macros, joined to their M4 pins
+   * - M6
+     - 0.288 um
+     - 4.32 um
+     -
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     -
+   * - M8, M9
+     - 1.6 um
+     - 21.6 um
+     - M9 straps are the block pins
+
+Vias between M6 and M7 are cut at a pitch of 0.078 um and between M8 and M9
+at 0.114 um, because the default arrays break the via spacing rules. For
+the static drop each state macro draws 3 mW and the FIFO macro 2 mW, and
+each rail may drop at most 3%.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - budget
+     - figure
+   * - period and margins
+     - 943 ps, 28 ps setup uncertainty, 5% OCV on cells and nets, 10% on
+       the macros, whose views are typical only
+   * - R stage
+     - 240 ps derated macro data, wire, the select and the merge, about
+       500 ps
+   * - M stage
+     - about 785 ps for logic and wire after clock-to-output and margins, at
+       most about 18 LVT levels of 34 to 51 ps at SS
+   * - W stage
+     - 256-way flag lookup, nesting and masks, about 550 ps
+   * - record input
+     - 425 ps outside leaves about 440 ps after uncertainty and setup; the
+       input register at the pins uses about 100 ps
+   * - output
+     - 943 - 380 - 28 = 535 ps for the latency difference at ``act_q``,
+       clock-to-output and the pin path
+   * - hold at the macro inputs
+     - 50 ps (55 ps derated) plus 8 ps at every corner; the 768 write-data
+       pins and the FIFO's 142 inputs are short paths, so the platform's
+       hold cells are freed
