@@ -39,6 +39,16 @@ a macro path is an estimate too.
      - not routed
      - core 225.9 x 112.6 um, 53.2%
 
+   * - place-02
+     - fe49367
+     - global placement
+     - +149.4
+     - 0
+     - +0.8 (FF, before repair)
+     - not routed
+     - not routed
+     - core 225.9 x 112.6 um, 53.2%
+
 Records
 -------
 
@@ -48,3 +58,6 @@ Records
   gates, and the worst path of each pipeline stage.
 - `ci-01 <ci-01.rst>`_: the first landing check, in which early sign-off
   failed on port entries and an early check derate.
+- `ci-02 <ci-02.rst>`_: the landing check of commit fe49367 with the port
+  entries, the exceptions from the other clock only and the new own
+  checks; it passed, and its placed database is run place-02.

@@ -23,8 +23,8 @@ tree, routing and the full sign-off run are in progress; see Open items.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk | 943 ps at SS, 0.63 V, 100 C | placed WNS +131.7 ps, TNS 0 (ideal clocks, estimate) | place-01, e6a731c |
-| mgmt_clk | 3.2 ns | met at placement | place-01, e6a731c |
+| core_clk | 943 ps at SS, 0.63 V, 100 C | placed WNS +149.4 ps, TNS 0 (ideal clocks, estimate) | place-02, fe49367 |
+| mgmt_clk | 3.2 ns | met at placement | place-02, fe49367 |
 | cadence | one record per two cycles | 500 records per 1000 cycles | bench workload, e6a731c |
 | latency | at most 8 cycles | 6 cycles at most (5 or 6) | bench workload, e6a731c |
 | memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | synth-01, e6a731c |
