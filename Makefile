@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/mojarra_dce.toml
 JOBS ?= 8
 
-.PHONY: all ci bench lock layout-picture four-state four-state-selftest scan-shift scan-shift-selftest
+.PHONY: all ci bench lock signoff layout-picture four-state four-state-selftest scan-shift scan-shift-selftest
 
 all: bench
 
@@ -42,3 +42,11 @@ scan-shift:
 
 scan-shift-selftest:
 	bash scripts/scan_shift_sim.sh --selftest $(SCAN_ODB)
+
+# Route to GDS, run the full sign-off and the project's own checks
+FULL_WORK ?= build/flow_full
+signoff:
+	$(MAKE) final FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
+	$(MAKE) four-state
+	$(MAKE) scan-shift SCAN_ODB=$(FULL_WORK)/results/asap7/mojarra_dce/base/6_final.odb

@@ -8,7 +8,9 @@ set ::plan_west_strip 20.0
 # Two facing macro pin edges carry 2 x 139 pins. Half of the M3 and M5 tracks
 # (27.8 + 20.8 per um) take them out vertically in 11.4 um; a 1 um halo on each
 # side and a 14 um row between the halos, long enough for its taps, give 16 um.
-set ::plan_channel 16.0
+# Rows are cut on the 0.054 um site grid, which takes up to two sites off a 14 um
+# row; the channel is 0.2 um wider so that its rows are kept.
+set ::plan_channel 16.2
 
 # A 1 um halo clears the macro's M4 pin stubs and the macro grid's M5 straps, and
 # keeps end caps and taps off the macro edge.

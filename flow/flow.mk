@@ -2,6 +2,8 @@
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+# ORFS runs in its own folder, so a work folder given relative to the project is made absolute.
+override FLOW_WORK := $(abspath $(FLOW_WORK))
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
@@ -60,12 +62,14 @@ place: floorplan
 
 cts: place
 	$(FLOW_ORFS) cts
+	FLOW_STAGE=cts $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_vt.tcl
 
 route: cts
 	$(FLOW_ORFS) route
 
 final: route
 	$(FLOW_ORFS) finish
+	FLOW_STAGE=final $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_vt.tcl
 
 # Placement checks for CI
 ci-place: place

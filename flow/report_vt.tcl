@@ -6,17 +6,14 @@ set platform $::env(FLOW_PLATFORM)
 set limit_pct 25.0
 
 # Read the stage's database
-if {$stage eq "synth"} {
-  read_db $results/1_synth.odb
-} else {
-  read_db $results/3_3_place_gp.odb
-}
+set databases {synth 1_synth.odb place 3_3_place_gp.odb cts 4_cts.odb route 5_route.odb final 6_final.odb}
+read_db $results/[dict get $databases $stage]
 
-# Count standard cells by Vt, leaving out taps, fill and macros
+# Count standard cells by Vt, leaving out taps, fill, decap and macros
 set counts [dict create L 0 SL 0 other 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   if {[regexp {_ASAP7_75t_(SL|L)$} [$master getName] -> vt]} {
     dict incr counts $vt
   } else {

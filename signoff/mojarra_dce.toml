@@ -82,3 +82,9 @@ input_ns = [0.0, 0.425]
 output_ns = [0.0, 0.38]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# output bits that no record or response defines
+[[allow]]
+what = "constant_output"
+names = ["act_data[88]", "act_data[89]", "act_data[90]", "act_data[91]", "act_data[92]", "act_data[93]", "act_data[94]", "act_data[95]", "act_kind[1]"]
+reason = "the interface defines act_data up to bit 87 and act_kind values 0 and 1 only, and a field that it does not list is 0 on an output"
