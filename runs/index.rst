@@ -49,6 +49,16 @@ a macro path is an estimate too.
      - not routed
      - core 225.9 x 112.6 um, 53.2%
 
+   * - route-01
+     - 493aefd
+     - detailed route, first pass
+     - +69.4 (global route)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - 25,703 after pass 0
+     - 37,096 cells, 57.3%
+
 Records
 -------
 
@@ -61,3 +71,6 @@ Records
 - `ci-02 <ci-02.rst>`_: the landing check of commit fe49367 with the port
   entries, the exceptions from the other clock only and the new own
   checks; it passed, and its placed database is run place-02.
+- `route-01 <route-01.rst>`_: clock tree and global route met, the
+  DPL-0036 stop traced to rowless pin channels and fixed, detailed routing
+  stopped after its first pass.

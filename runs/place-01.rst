@@ -69,6 +69,8 @@ ORFS's own placement report shows -189.8 ps on the paths into the FIFO
 synchronizers' first stages, timed there as ordinary paths between the two
 clocks. Those paths carry a max-delay exception, and a fresh timing session
 on the same database, as above and as sign-off reads it, applies it. The
-likely cause is that the flop masters are swapped for scan flops after the
-flow has read the SDC; this was not checked. Until it is, the flow's own
-timing repair sees those paths as failing.
+cause, found in run route-01, is that the scan flop swap after the
+floorplan destroys and recreates every flop, so the SDC that the flow
+writes from then on drops the exceptions that name flop pins. Until the
+flow reads the SDC again after the swap, its own timing repair sees those
+paths as failing.

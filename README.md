@@ -16,8 +16,9 @@ two rows of facing pairs; event FIFO macro in the north-east corner; coloured
 cells by unit where the netlist keeps the unit's name, logic in yellow).
 
 **Status: not signed off.** The RTL, the testbench, the constraints and the
-flow through global placement are complete at full size and pass CI. Clock
-tree, routing and the full sign-off run are in progress; see Open items.
+flow through global placement are complete at full size and pass CI. The
+clock tree and global routing are met; detailed routing, the GDS and the
+full sign-off run are not done yet (see Open items).
 
 ## Targets and measured results
 
@@ -71,10 +72,12 @@ survive a fresh checkout.
 
 ## Open items
 
-- Clock tree, routing, GDS and the full `signoff run` in both modes have not
-  been completed on a committed database, so setup and hold after the tree,
-  extracted timing, IR drop, power, DRC and LVS are not measured. Misses of
-  a full run go to signoff/pending with their figures.
+- The clock tree and global routing are met (run route-01: +69.4 ps at SS,
+  hold +10.0 ps in the flow, no overflow), but detailed routing has not
+  finished: its first pass took 80 minutes and left 25,703 violations. So
+  there is no GDS yet, and the full `signoff run` in both modes, extracted
+  timing, IR drop, power, DRC and LVS have not been made. Misses of a full
+  run go to signoff/pending with their figures.
 - The netlist has 32,005 cells against the plan's 46,000 at the largest
   `CONTEXTS`. Nothing was added to reach the planned size.
 - The figures at placement use ideal clocks, placement parasitics and the
@@ -94,5 +97,6 @@ survive a fresh checkout.
 - Engine-error codes 3 and 4 (context or parent of `CONTEXTS` or more)
   cannot occur at the default `CONTEXTS` of 256, and the bench cannot
   override parameters, so they are untested.
-- ORFS's own timing reports after the scan flop swap time the FIFO
-  synchronizer paths without their max-delay exception (see runs/place-01).
+- The flow's own timing between the scan flop swap and the clock tree
+  times the FIFO synchronizer paths without their max-delay exception,
+  because the swap recreates the flops (runs/route-01).
