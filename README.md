@@ -26,14 +26,14 @@ full sign-off run are not done yet (see Open items).
 |---|---|---|---|
 | core_clk | 943 ps at SS, 0.63 V, 100 C | placed WNS +149.4 ps, TNS 0 (ideal clocks, estimate) | place-02, fe49367 |
 | mgmt_clk | 3.2 ns | met at placement | place-02, fe49367 |
-| cadence | one record per two cycles | 500 records per 1000 cycles | bench workload, e6a731c |
-| latency | at most 8 cycles | 6 cycles at most (5 or 6) | bench workload, e6a731c |
+| cadence | one record per two cycles | 500 records per 1000 cycles | bench workload in ci-02, fe49367 |
+| latency | at most 8 cycles | 6 cycles at most (5 or 6) | bench workload in ci-02, fe49367 |
 | memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | synth-01, e6a731c |
 | utilization | 53% at the start | 53.2% at floorplan | place-01, e6a731c |
 | outline | twice as wide as tall | die 229.96 x 116.98 um, core 225.9 x 112.6 um | place-01, e6a731c |
 | SLVT share | at most 25% of cells | 5.8% after placement (12.1% at synthesis) | place-01, e6a731c |
 | size | about 46,000 instances | 32,005 cells at synthesis with CONTEXTS 256, the largest size (short of the plan) | synth-01, e6a731c |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | signoff --only coverage, 16bf046 |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | signoff --only coverage, dbf2ad0 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff --only mutants, dbf2ad0 |
 | setup and hold, both modes, both corners | no violation | not run yet | |
 | static IR drop | at most 3% per rail | not run yet | |
@@ -58,7 +58,10 @@ survive a fresh checkout.
 | `make ci-place` | the flow through global placement with its own checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make timing-report` | worst setup path per register group at SS |
-| `make layout-picture` | redraws doc/layout.png from the placed database |
+| `make four-state` | four-state Icarus run: no control output unknown after reset (`four-state-selftest` plants a fault) |
+| `make scan-shift` | shifts every chain of the placed netlist (`scan-shift-selftest` breaks a chain) |
+| `make signoff` | the flow to GDS, the full `signoff run` and the own checks (not yet completed) |
+| `make layout-picture` | redraws doc/layout.png, a generated file, from the placed database |
 
 ## Documents
 
@@ -80,6 +83,8 @@ survive a fresh checkout.
   run go to signoff/pending with their figures.
 - The netlist has 32,005 cells against the plan's 46,000 at the largest
   `CONTEXTS`. Nothing was added to reach the planned size.
+- `make ci` takes about 29 minutes (run ci-02) against the 20 aimed at;
+  the flow through global placement is 15 of them.
 - The figures at placement use ideal clocks, placement parasitics and the
   macros' typical-only views, so they are estimates.
 
