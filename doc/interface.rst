@@ -364,7 +364,8 @@ signature for every level. Each record at the next expected position (1 to
 31) continues it. A record at any other position, or at position 1 to 31
 with no signature in progress, breaks the run, so that no check is made in
 that multiframe. Positions 32 to 63 are ignored, except that they break a
-run that has not reached position 31.
+run that has not reached position 31. A broken run leaves the CRC registers
+unchanged and waits for the next position 0.
 
 The signature of a level is the CRC-32 of its 32 SAPI and DAPI bytes in
 position order, as used by IEEE 802.3 (reflected polynomial 0xEDB88320,
@@ -515,7 +516,10 @@ set and the lost flag is set. So after an event storm the next record of
 every context whose event was lost sends its state, and management never
 keeps a stale alarm.
 
-An engine error waits in a one-entry buffer until the FIFO has room. An
+An engine error is offered to the FIFO in the cycle after the packet's
+check, in a cycle with no record event, and waits in a one-entry buffer
+while the FIFO has no room or a record event takes the cycle. Errors on
+consecutive cycles are therefore all written while the FIFO has room. An
 error that finds the buffer full is lost and sets the lost flag. The order
 of an engine-error event against the events of neighbouring records is free.
 
@@ -581,7 +585,11 @@ synchronizer in its own domain. Either pin alone can be used.
      - ``rec_ready`` falls within a cycle and rises 2 to 3 core_clk cycles
        after release. Every context returns to its reset word, every flag
        and the profile table clear, the lost flag sets, and packets in
-       flight are dropped without output. ``act_valid`` is low throughout.
+       flight are dropped without output. ``act_valid`` is low from the
+       first core_clk edge after the pin falls until the first packet after
+       release. Events of the first packets after release can be lost while
+       the FIFO's write side waits for its read side, with pending and lost
+       flags as for any lost event.
        The event FIFO is emptied on both sides, ``evt_valid`` falls, and
        rises again only once both sides are out of reset and an event has
        been written. The first event carries the lost flag.
