@@ -339,9 +339,12 @@ Every register bank of more than a few flip-flops sits behind a
 from a flip-flop computed one cycle ahead. Gates are replicated per group of
 at most 64 flip-flops. Every enable flip-flop is forced on while its
 domain's reset is asserted, so that each gated bank sees its synchronous
-reset. Two kinds of bank are the exception. The input and hold registers
-take ``rec_valid`` itself as their enable, which has about 440 ps of slack to
-its gates. The FIFO's read pointer, output and skid registers take enables
+reset. Two kinds of bank are the exception. The input registers at the pins
+take their enable from ``rec_valid`` itself, which has about 440 ps of slack
+to its gates: the packet register loads on ``rec_valid`` when the cycle
+before had no packet, so that a spacing error never overwrites a packet
+waiting for its read edge, and a small register keeps the kind and context
+of every sampled packet for its error report. The FIFO's read pointer, output and skid registers take enables
 that depend on ``evt_ready``, which arrives 1.6 ns into a 3.2 ns mgmt_clk
 cycle and leaves about 1.5 ns.
 
@@ -370,7 +373,7 @@ of 229.96 x 116.98 um.
      - derivation
    * - west strip
      - 20 um
-     - the 266 input and hold flip-flops at the ``rec_*`` pins take about
+     - the input flip-flops at the ``rec_*`` pins take about
        5% of it; the rest holds the pin buffers and the address fan-out to
        all 12 macros
    * - pin channel of a facing pair
