@@ -49,6 +49,15 @@ a macro path is an estimate too.
      - not routed
      - core 225.9 x 112.6 um, 53.2%
 
+   * - place-03
+     - 493aefd
+     - global placement
+     - +133.3
+     - 0
+     - +0.8 (FF, before repair)
+     - not routed
+     - not routed
+     - core 225.9 x 112.6 um, 53.2%
    * - route-01
      - 493aefd
      - detailed route, first pass
@@ -74,3 +83,5 @@ Records
 - `route-01 <route-01.rst>`_: clock tree and global route met, the
   DPL-0036 stop traced to rowless pin channels and fixed, detailed routing
   stopped after its first pass.
+- `ci-03 <ci-03.rst>`_: the landing check of commit 493aefd with the wider
+  pin channels; it passed, and its placed database is run place-03.

@@ -24,8 +24,8 @@ full sign-off run are not done yet (see Open items).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk | 943 ps at SS, 0.63 V, 100 C | placed WNS +149.4 ps, TNS 0 (ideal clocks, estimate) | place-02, fe49367 |
-| mgmt_clk | 3.2 ns | met at placement | place-02, fe49367 |
+| core_clk | 943 ps at SS, 0.63 V, 100 C | placed WNS +133.3 ps, TNS 0 (ideal clocks, estimate); global route +69.4 ps | place-03, route-01, 493aefd |
+| mgmt_clk | 3.2 ns | met at placement | place-03, 493aefd |
 | cadence | one record per two cycles | 500 records per 1000 cycles | bench workload in ci-02, fe49367 |
 | latency | at most 8 cycles | 6 cycles at most (5 or 6) | bench workload in ci-02, fe49367 |
 | memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | synth-01, e6a731c |
@@ -83,8 +83,8 @@ survive a fresh checkout.
   run go to signoff/pending with their figures.
 - The netlist has 32,005 cells against the plan's 46,000 at the largest
   `CONTEXTS`. Nothing was added to reach the planned size.
-- `make ci` takes about 29 minutes (run ci-02) against the 20 aimed at;
-  the flow through global placement is 15 of them.
+- `make ci` takes about 22 minutes (run ci-03) against the 20 aimed at;
+  the flow through global placement is 13 of them.
 - The figures at placement use ideal clocks, placement parasitics and the
   macros' typical-only views, so they are estimates.
 
