@@ -19,7 +19,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Hand-off timing models are written without one, because a driving cell on the clock port would enter every arc.
+if {![info exists ::handoff_views] || !$::handoff_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derate cells and nets
@@ -66,17 +69,17 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
-# Reset pins are asserted asynchronously and released through a reset synchronizer in each domain, so only their wire is bounded.
+# Each reset pin is asserted asynchronously and released through its own domain's reset synchronizer, so only its wire is bounded.
 set reset_ports [get_ports {core_rst_n mgmt_rst_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_ports
 # Reset assertion is asynchronous and has no hold requirement.
 set_false_path -hold -from $reset_ports
 
 # Synchronizer first stages by receiving clock
-set core_sync_first [get_pins {*u_read_ready_sync.sync_first*/D *u_read_gray_sync.sync_first*/D}]
-set mgmt_sync_first [get_pins {*u_write_ready_sync.sync_first*/D *u_write_gray_sync.sync_first*/D}]
+set core_sync_first [get_pins {*u_read_request_sync.sync_first*/D *u_read_reset_sync.sync_first*/D *u_read_gray_sync.sync_first*/D}]
+set mgmt_sync_first [get_pins {*u_write_reset_sync.sync_first*/D *u_write_gray_sync.sync_first*/D}]
 
-# The event FIFO's Gray pointers and reset release cross into the other domain through two-flop synchronizers. Gray pointer skew must stay under one core period.
+# The event FIFO's Gray pointers and reset handshake cross into the other domain through two-flop synchronizers. Gray pointer skew must stay under one core period.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks mgmt_clk] -to $core_sync_first
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $mgmt_sync_first
 # A synchronizer's first stage samples the other clock's data asynchronously, so the crossing has no hold requirement.

@@ -386,7 +386,9 @@ a 200G port, at 856,388 frames a second.
 A second boundary is marked by ``rec_second`` (seen while ``rec_ready`` is
 high). It takes effect ahead of the first packet accepted in the same cycle
 or later, and several boundaries with no accepted packet between them count
-as one. At the first overhead record of a context after a boundary, each
+as one. Only the port cycles count, never the engine's internal slot phase:
+a record presented in the cycle before ``rec_second`` belongs to the old
+second even if it waits a cycle for its read slot. At the first overhead record of a context after a boundary, each
 level closes the context's previous second: the second is bad if its count
 is at least the profile's DEGTHR. A DEGTHR of 0 turns the detection off: no
 second is bad. Seconds in which a context has no record
@@ -514,7 +516,8 @@ of the word it read (type 0), or when its context's pending flag is set
 the pending flag clears; otherwise the event is lost, the pending flag is
 set and the lost flag is set. So after an event storm the next record of
 every context whose event was lost sends its state, and management never
-keeps a stale alarm.
+keeps a stale alarm. A core reset and every FIFO reset set the pending flag
+of every context, because the events that the FIFO held are lost with it.
 
 An engine error is offered to the FIFO in the cycle after the packet's
 check, in a cycle with no record event, and waits in a one-entry buffer
@@ -573,7 +576,8 @@ Resets
 ------
 
 Each reset pin is asserted asynchronously and released through a
-synchronizer in its own domain. Either pin alone can be used.
+synchronizer in its own domain. Either pin alone can be used. At power-up
+both pins must be asserted while both clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -584,25 +588,39 @@ synchronizer in its own domain. Either pin alone can be used.
    * - ``core_rst_n``
      - ``rec_ready`` falls within a cycle and rises 2 to 3 core_clk cycles
        after release. Every context returns to its reset word, every flag
-       and the profile table clear, the lost flag sets, and packets in
-       flight are dropped without output. ``act_valid`` is low from the
-       first core_clk edge after the pin falls until the first packet after
-       release. Events of the first packets after release can be lost while
-       the FIFO's write side waits for its read side, with pending and lost
-       flags as for any lost event.
-       The event FIFO is emptied on both sides, ``evt_valid`` falls, and
-       rises again only once both sides are out of reset and an event has
-       been written. The first event carries the lost flag.
+       and the profile table clear, the lost flag sets, every context's
+       pending flag sets, and packets in flight are dropped without output.
+       ``act_valid`` is low from the first core_clk edge after the pin falls
+       until the first packet after release. Because the pending flags are
+       set, the first overhead record of every context after release sends
+       an event with its current defect state. Events of the first packets
+       after release can be lost while the FIFO's write side waits for its
+       read side, with pending and lost flags as for any lost event. The
+       event FIFO is emptied on both sides. ``evt_valid`` falls within 4
+       mgmt_clk cycles of the pin falling and rises again only once both
+       sides are out of reset and an event has been written. The first event
+       carries the lost flag.
    * - ``mgmt_rst_n``
-     - The event FIFO is emptied on both sides and ``evt_valid`` is low.
-       The core domain keeps working. Events that find the FIFO not ready
-       are lost, with pending and lost flags as above. The first event after
-       release carries the lost flag.
+     - The event FIFO is emptied on both sides and ``evt_valid`` falls
+       within a mgmt_clk cycle. The core domain keeps working. Its FIFO write
+       side stops taking events within a mgmt_clk cycle and 4 core_clk
+       cycles of the pin falling, and sets every context's pending flag, so the next overhead record of every context
+       after the FIFO is ready again sends its current defect state, and an
+       alarm whose clearing event was in the FIFO is never left standing.
+       Events that find the FIFO not ready are lost, with pending and lost
+       flags as above. The first event after release carries the lost flag.
 
-An event that the core side writes at the first core_clk edge after either
-reset pin falls is lost with the rest of the FIFO's contents, and the lost
-flag covers it. An event offered with ``evt_valid`` at the first mgmt_clk
-edge after a pin falls may still be taken; it is never a stale word.
+A pin reaches the other clock domain only through a synchronizer, so no
+flip-flop of a running domain sees a reset assertion between its clock
+edges. The FIFO's write side clears its pointer only after it has seen the
+read side in reset, and the read side stays in reset until it has seen the
+write side leave reset, so neither side ever samples a pointer that the
+other is clearing.
+
+An event that the core side writes after either reset pin falls and before
+its write side stops is lost with the rest of the FIFO's contents, and the
+lost and pending flags cover it. An event offered with ``evt_valid`` before
+the read side enters reset may still be taken; it is never a stale word.
 ``evt_data`` reads 0 from reset until the first event.
 
 A packet presented in the first cycle in which ``rec_ready`` is high is
@@ -614,7 +632,7 @@ Scan
 
 In functional operation ``scan_en`` is 0 and ``scan_in`` is ignored. With
 ``scan_en`` at 1, every flip-flop shifts in one of 8 chains from
-``scan_in[k]`` to ``scan_out[k]``, except the six flip-flops of the three
+``scan_in[k]`` to ``scan_out[k]``, except the four flip-flops of the two
 reset synchronizers. Those keep their asynchronous reset, which no ASAP7
 scan flip-flop has. In shift mode both clock ports run at 100 MHz and both
 reset pins are held inactive. A lock-up latch adds no cycle where a chain

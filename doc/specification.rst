@@ -323,13 +323,39 @@ Clocks and resets
 
 ``core_clk`` clocks everything but the FIFO's read side, whose registers
 and the macro's read port run on ``mgmt_clk``. The only crossings are the
-FIFO's Gray pointers and its reset release, each through ``dce_sync``.
+FIFO's Gray pointers and its reset handshake, each through ``dce_sync``.
 
-Both reset pins assert the FIFO reset of both sides asynchronously, so a
-pulse shorter than a mgmt_clk period still reaches the read side; each side
-releases it through its own ``dce_reset_sync``. The write side accepts
-events only after it has seen, through ``dce_sync``, that the read side is
-out of reset.
+Each pin resets its own domain at once, through that domain's
+``dce_reset_sync``. It reaches the other side of the FIFO only through
+``dce_sync``, so the running domain sees a reset request on its own clock
+edge. The write side leads the FIFO reset and the read side follows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - register
+     - function
+   * - ``write_reset_q`` (core_clk)
+     - set while the core reset is asserted or a read-side request is seen;
+       held until the read side is seen in reset. The write pointer clears
+       on that edge, the pending flags are all set while it is 1, and
+       ``room`` is 0.
+   * - ``read_request_q`` (mgmt_clk)
+     - set while the mgmt reset is asserted; held until the write side is
+       seen in reset, so a pulse of any width reaches the write side
+   * - ``read_reset_q`` (mgmt_clk)
+     - set while the mgmt reset is asserted, the request is pending or the
+       write side is seen in reset. The read pointer clears while it is 1.
+       ``evt_valid`` and the output registers clear already on the terms
+       that set it, so they fall on the first edge of a mgmt reset.
+
+The flags that each side keeps of the other (the write side in reset, the
+read side in reset, the request) reset to "not seen", so a side never acts
+on a value it did not sample. The write side accepts events only when it is
+out of reset and sees the read side out of reset. A core reset therefore
+clears the write pointer only once the read side has stopped reading, and a
+mgmt reset only once the write side has stopped writing.
 
 All flip-flops have synchronous resets except those of the reset
 synchronizers, because no ASAP7 scan flip-flop has an asynchronous reset.

@@ -42,7 +42,10 @@ module dce_server_table #(
   output logic        pending_now,
   output logic        pending,
   input  logic        pending_request,
-  input  logic        pending_value
+  input  logic        pending_value,
+
+  // FIFO write side in reset
+  input  logic        pending_set
 );
   localparam int FLAG_GROUP = 64;
   localparam int FLAG_GROUPS = (CONTEXTS + FLAG_GROUP - 1) / FLAG_GROUP;
@@ -64,6 +67,7 @@ module dce_server_table #(
   logic [PARENT_GROUPS-1:0] parent_enable_q;
   logic [FLAG_GROUPS-1:0]   pending_enable_q;
   logic [7:0]               pending_context_q;
+  logic                     pending_set_q;
   logic                     pending_lookup;
   logic                     pending_forward;
 
@@ -109,8 +113,10 @@ module dce_server_table #(
   end
 
   // Open pending groups
+  // Every group opens while the core or the FIFO write side is in reset, on
+  // the same edges as the registered set below.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || pending_set) begin
       pending_enable_q <= '1;
     end else begin
       for (int g = 0; g < FLAG_GROUPS; g++)
@@ -120,6 +126,11 @@ module dce_server_table #(
 
   always_ff @(posedge clk) begin
     pending_context_q <= pending_context;
+  end
+
+  // Register the set of every pending flag
+  always_ff @(posedge clk) begin
+    pending_set_q <= !reset_n | pending_set;
   end
 
   // Store one-bit flags in gated groups
@@ -177,11 +188,11 @@ module dce_server_table #(
       end
     end
 
-    // Write pending flag
+    // Set all or write pending flag
     always_ff @(posedge pending_clk) begin
       for (int c = 0; c < COUNT; c++) begin
-        if (!reset_n)
-          pending_group[c] <= 1'b0;
+        if (pending_set_q)
+          pending_group[c] <= 1'b1;
         else if (pending_request_q && pending_context_q == 8'(FIRST + c))
           pending_group[c] <= pending_value;
       end
@@ -264,9 +275,10 @@ module dce_server_table #(
   end
 
   // Take the flag of the packet one slot ahead, written at the end of this cycle
+  // The set of every flag at the same edge wins over that write.
   assign pending_forward = pending_request_q & (pending_context_q == pending_context);
 
-  assign pending_now = pending_forward ? pending_value : pending_lookup;
+  assign pending_now = pending_set_q | (pending_forward ? pending_value : pending_lookup);
 
   always_ff @(posedge clk) begin
     pending <= pending_now;

@@ -81,6 +81,7 @@ module mojarra_dce
   logic [63:0]          push_data;
   logic                 room;
   logic                 flushed;
+  logic                 fifo_write_reset;
 
   // Synchronize the core reset
   dce_reset_sync u_core_reset_sync (
@@ -204,7 +205,8 @@ module mojarra_dce
     .pending_now         (pending_now),
     .pending             (pending),
     .pending_request     (pending_request),
-    .pending_value       (pending_value)
+    .pending_value       (pending_value),
+    .pending_set         (fifo_write_reset)
   );
 
   dce_suppress u_suppress (
@@ -254,13 +256,14 @@ module mojarra_dce
   dce_event_fifo u_event_fifo (
     .core_clk       (core_clk),
     .mgmt_clk       (mgmt_clk),
-    .core_rst_n_pin (core_rst_n),
+    .core_reset_n   (reset_n),
     .mgmt_rst_n_pin (mgmt_rst_n),
     .scan_en        (scan_en),
     .push           (push),
     .push_data      (push_data),
     .room           (room),
     .flushed        (flushed),
+    .write_reset    (fifo_write_reset),
     .evt_valid      (evt_valid),
     .evt_ready      (evt_ready),
     .evt_data       (evt_data)

@@ -1,10 +1,14 @@
 include = "signoff/mojarra_dce.limits.toml"
 design = "design.json"
 
+# flow work folder of the routed block; make signoff builds it in build/flow_full
+[vars]
+flow_work = "build/flow_full"
+
 [files]
-synth = "build/flow_full/results/asap7/mojarra_dce/base/1_2_yosys.v"
-odb = "build/flow_full/results/asap7/mojarra_dce/base/6_final.odb"
-gds = "build/flow_full/results/asap7/mojarra_dce/base/6_final.gds"
+synth = "$flow_work/results/asap7/mojarra_dce/base/1_2_yosys.v"
+odb = "$flow_work/results/asap7/mojarra_dce/base/6_final.odb"
+gds = "$flow_work/results/asap7/mojarra_dce/base/6_final.gds"
 
 # project models of the macros: plain overwrite, unknown read data after a deselected cycle
 [[macro]]
@@ -36,20 +40,20 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lock-up latch holds scan data for half a cycle where a chain passes from one clock to the other"
 
-# event FIFO pointers and readiness flags, each into a two-flop synchronizer
+# event FIFO pointers and reset handshake, each into a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_event_fifo.write_gray", "u_event_fifo.read_gray", "u_event_fifo.write_pointer[6]", "u_event_fifo.read_pointer[6]",
-        "u_event_fifo.u_write_reset.reset_n_out", "u_event_fifo.u_read_reset.reset_n_out"]
-gated_by = ["u_event_fifo.u_write_reset.reset_n_out", "u_event_fifo.u_read_reset.reset_n_out"]
-reason = "Gray-coded FIFO pointers and each side's reset release, cleared by the receiving side's own FIFO reset; synthesis merges the Gray pointer's top bit with the binary pointer's, which is equal"
+        "u_event_fifo.write_reset_q", "u_event_fifo.read_request_q", "u_event_fifo.read_reset_q"]
+gated_by = ["u_core_reset_sync.reset_n_out", "u_event_fifo.u_mgmt_reset_sync.reset_n_out"]
+reason = "Gray-coded FIFO pointers and the FIFO reset handshake, each synchronizer cleared by its receiving domain's own reset; synthesis merges the Gray pointer's top bit with the binary pointer's, which is equal"
 
-# reset pins, asserted asynchronously and released through a synchronizer in each domain
+# reset pins, asserted asynchronously and released through the reset synchronizer of their own domain
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "mgmt_rst_n"]
 modes = ["func"]
-reason = "either pin resets the core domain and both FIFO sides, each through its own reset synchronizer"
+reason = "each pin resets its own domain through its own reset synchronizer and reaches the other side of the event FIFO only through the handshake's synchronizers"
 
 # scan ports in functional mode: held by scan_en = 0, timed on core_clk
 [[timing.port]]
