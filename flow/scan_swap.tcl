@@ -38,9 +38,9 @@ foreach item $flops {
     if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
   }
 
-  # Hold SI on the flop's own D net until the chains are stitched
+  # Leave SI open until the chains are stitched
+  # On the flop's own D net it would carry a synchronizer's crossing past the exception on D.
   [$scan_inst findITerm SE] connect $scan_en_net
-  if {[dict get $nets D] ne "NULL"} { [$scan_inst findITerm SI] connect [dict get $nets D] }
   odb::dbInst_destroy $inst
   incr swapped
 }
@@ -55,3 +55,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan_swap: $swapped flops swapped for scan flops, $left sequential cells left unscanned"
+
+# Read the constraints again
+# The swap made new instances. An exception to the old flops' pins loses those pins and would
+# stand as a bare exception from its clock, so every exception from a clock is removed first.
+sta::unset_path_exceptions -from [all_clocks]
+read_sdc $::env(MOJARRA_FUNC_SDC)
