@@ -22,9 +22,9 @@ a testbench run (``+test=...``) or a flow run recorded in runs/.
        pointer stays at 47, so the read side shows 81 stale words and the
        write side overwrites unread entries.
      - serious
-     - Both reset pins assert the FIFO reset of both sides asynchronously;
-       each side releases through its own synchronizer; the write side
-       waits until it sees the read side out of reset.
+     - Each pin reaches the other FIFO side through a synchronizer and a
+       request held until it is seen; the write side clears its pointer
+       only once it sees the read side in reset (see S3).
      - ``+test=core_reset``, ``+test=mgmt_reset``: each reset alone, short
        and long, in mid-traffic with events queued
    * - R2
@@ -87,3 +87,63 @@ a testbench run (``+test=...``) or a flow run recorded in runs/.
      - A delay cell is budgeted on each of the 768 write-data pins and the
        FIFO's 142 inputs, and the platform's hold cells are freed.
      - Hold at the fast corner after clock tree synthesis and at sign-off
+
+A second review of the plan, made by reading it against the requirements,
+brought four more cases. Each was worked through the design as built and
+given a directed test. Two of them held and were fixed; the other two were
+already handled by the design, and their tests pass on it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Context 7's AIS clears and its event waits in the FIFO. A reset of
+       mgmt_rst_n alone empties the FIFO, no pending flag is set, and later
+       records of context 7 show no change, so management keeps the alarm.
+       A core reset during which the defect ends does the same.
+     - serious
+     - A core reset and every reset of the FIFO's write side set the
+       pending flag of every context, so each context's next record sends
+       its state.
+     - ``+test=mgmt_reset`` and ``+test=core_reset``: the clearing event
+       queued, each reset alone, then records of context 7; management's
+       last state of every context checked against the model
+   * - S2
+     - A second stamp in the state word cannot age while its context is
+       silent, so with a 4-bit stamp the count of second 3 comes back in
+       second 19.
+     - none
+     - Already handled: whether a context has had a record since the last
+       boundary is a flag in flops, and every boundary clears it. Silent
+       seconds are not counted.
+     - ``+test=degrade``: errors above DEGTHR, then gaps of 1, 15, 16, 17,
+       20 and 33 boundaries before the context's next record
+   * - S3
+     - Each reset pin asserted the FIFO reset of the other, running domain
+       asynchronously, so synchronous-reset flops there saw their inputs
+       change between edges, and a side could clear its pointer while the
+       other still read it.
+     - serious
+     - A pin reaches the other domain only through a synchronizer. The
+       write side leads the FIFO reset and clears its pointer only once it
+       sees the read side in reset; the read side stays in reset until it
+       sees the write side leave it.
+     - ``make reset-probe``: each handshake flop changes only on its own
+       clock's edge while either pin is pulsed between edges in traffic;
+       ``+test=core_reset``, ``+test=mgmt_reset`` for the outcome
+   * - S4
+     - The second that owns a record could depend on the slot phase, since
+       an odd-phase record waits a cycle before the stage that sees the
+       boundary.
+     - none
+     - Already handled: the boundary is attached to the packet in the
+       cycle it is sampled and waits with it. The interface now states
+       that only port cycles count.
+     - ``+test=degrade``: the DEGTHR-th errored block one cycle before
+       ``rec_second`` and in its cycle, at four cycle parities

@@ -72,7 +72,7 @@ package dce_model_pkg;
         server_fail[c] = 0;
         parent[c] = '0;
         parent_valid[c] = 0;
-        pending[c] = 0;
+        pending[c] = 1;
         second_flag[c] = 0;
       end
       for (int p = 0; p < 4; p++) begin
@@ -81,6 +81,12 @@ package dce_model_pkg;
         tim_enable[p] = 0;
       end
       second_pending = 0;
+    endfunction
+
+    // Set every pending flag at a reset of the event FIFO
+    function void fifo_reset();
+      for (int c = 0; c < CONTEXTS; c++)
+        pending[c] = 1;
     endfunction
 
     // Note a second boundary seen at the port

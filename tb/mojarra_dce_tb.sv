@@ -7,7 +7,6 @@ module mojarra_dce_tb;
 
   localparam int LATENCY_EVEN = 5;
   localparam int LATENCY_LIMIT = 8;
-  localparam int IN_FLIGHT_CYCLES = 10;
 
   // Ports
   logic core_clk = 0;
@@ -112,6 +111,7 @@ module mojarra_dce_tb;
   bit phase_parity = 0;
   int max_latency = 0;
   longint outputs_checked = 0;
+  int output_latency[longint];
 
   // Output held while act_valid is low
   logic [95:0] act_hold = '0;
@@ -135,22 +135,27 @@ module mojarra_dce_tb;
     defects_t defects;
     bit changed;
     bit strict;
-    bit optional;
+    bit in_reset;
     longint t0;
   } event_item_t;
 
   typedef struct {
     logic [63:0] word;
     bit strict;
-    bit optional;
   } error_item_t;
 
   event_item_t record_events[$];
   error_item_t error_events[$];
-  int pending_state[CONTEXTS];
+  bit pending_state[CONTEXTS];
   defects_t last_reported[CONTEXTS];
+  bit fresh_record[CONTEXTS];
+  int events_since_reset[CONTEXTS];
+
+  // Words in flight when a reset pin fell, which may still be taken
+  logic [63:0] stale_words[$];
   bit lost_owed = 0;
   bit loss_seen = 0;
+  bit reset_window = 0;
   bit lost_on_error = 0;
   longint events_seen = 0;
   longint events_lost = 0;
@@ -163,6 +168,7 @@ module mojarra_dce_tb;
   int release_count = 0;
   bit mgmt_grace = 0;
   int mgmt_grace_edges = 0;
+  int valid_low_edge = 2;
   bit previous_seen = 0;
 
   // Own random generator
@@ -338,7 +344,7 @@ module mojarra_dce_tb;
         fail($sformatf("unexpected engine-error event %h", word));
         done = 1;
       end else if (error_events[0].word == {word[63:62], 1'b0, word[60:0]}) begin
-        if (error_events[0].strict && !error_events[0].optional && lost != lost_owed)
+        if (error_events[0].strict && lost != lost_owed)
           fail($sformatf("engine-error event %h: lost flag %0d, expected %0d", word, lost, lost_owed));
         if (!lost && lost_owed)
           fail($sformatf("engine-error event %h without the lost flag after a reset", word));
@@ -347,13 +353,12 @@ module mojarra_dce_tb;
         if (lost)
           lost_on_error = 1;
         done = 1;
-      end else if (error_events[0].strict && !error_events[0].optional) begin
+      end else if (error_events[0].strict) begin
         fail($sformatf("engine-error event %h, expected %h", word, error_events[0].word));
         void'(error_events.pop_front());
         done = 1;
       end else begin
-        if (!error_events[0].optional)
-          events_lost++;
+        events_lost++;
         void'(error_events.pop_front());
       end
     end
@@ -368,7 +373,6 @@ module mojarra_dce_tb;
     while (!done) begin
       event_item_t item;
       bit needed;
-      bit maybe;
       bit is_match;
       logic [63:0] expected;
       if (record_events.size() == 0) begin
@@ -380,35 +384,31 @@ module mojarra_dce_tb;
           pending_state[item.context_id] = 1;
         end else begin
           needed = item.changed || pending_state[item.context_id] == 1;
-          maybe = !needed && pending_state[item.context_id] == 2;
           expected = '0;
           expected[63:62] = item.changed ? 2'd0 : 2'd1;
           expected[56:8] = item.defects;
           expected[7:0] = item.context_id;
-          is_match = (needed || maybe || item.optional) && (word[63:62] == expected[63:62]) && (word[60:0] == expected[60:0]);
+          is_match = needed && (word[63:62] == expected[63:62]) && (word[60:0] == expected[60:0]);
           if (is_match) begin
-            if (item.strict && !item.optional && lost != lost_owed)
+            if (item.strict && lost != lost_owed)
               fail($sformatf("event %h: lost flag %0d, expected %0d", word, lost, lost_owed));
             if (!lost && (lost_owed || (loss_seen && !lost_on_error)))
               fail($sformatf("event %h without the lost flag after a loss", word));
             pending_state[item.context_id] = 0;
             last_reported[item.context_id] = item.defects;
+            events_since_reset[item.context_id]++;
             lost_owed = 0;
             loss_seen = 0;
             lost_on_error = 0;
             done = 1;
-          end else if (item.optional) begin
-            if (needed || maybe)
-              pending_state[item.context_id] = 2;
           end else if (needed && item.strict) begin
             fail($sformatf("event %h, expected %h", word, expected));
             done = 1;
           end else if (needed) begin
             pending_state[item.context_id] = 1;
-            loss_seen = 1;
+            if (!item.in_reset)
+              loss_seen = 1;
             events_lost++;
-          end else if (maybe) begin
-            pending_state[item.context_id] = 0;
           end
         end
       end
@@ -434,71 +434,135 @@ module mojarra_dce_tb;
       void'(record_events.pop_front());
       if (!item.is_record) begin
         pending_state[item.context_id] = 1;
-      end else if (item.optional) begin
-        if (item.changed || pending_state[item.context_id] != 0)
-          pending_state[item.context_id] = 2;
       end else if (item.changed || pending_state[item.context_id] == 1) begin
         if (item.strict && strict_check)
           fail($sformatf("missing event of context %0d, defects %h, changed %0d", item.context_id, item.defects, item.changed));
         pending_state[item.context_id] = 1;
         lost_owed = 1;
         events_lost++;
-      end else if (pending_state[item.context_id] == 2) begin
-        pending_state[item.context_id] = 0;
       end
     end
     while (error_events.size() > 0) begin
-      if (error_events[0].strict && !error_events[0].optional && strict_check)
+      if (error_events[0].strict && strict_check)
         fail($sformatf("missing engine-error event %h", error_events[0].word));
       void'(error_events.pop_front());
     end
   endfunction
 
-  // Forget the candidates at a core reset
-  function automatic void events_core_reset();
-    record_events.delete();
-    error_events.delete();
+  // Keep the candidates in flight as words that may still be taken
+  function automatic void keep_stale_words();
+    foreach (record_events[i]) begin
+      logic [63:0] word;
+      if (!record_events[i].is_record)
+        continue;
+      word = '0;
+      word[56:8] = record_events[i].defects;
+      word[7:0] = record_events[i].context_id;
+      if (record_events[i].changed)
+        stale_words.push_back(word);
+      word[63:62] = 2'd1;
+      stale_words.push_back(word);
+    end
+    foreach (error_events[i])
+      stale_words.push_back(error_events[i].word);
+  endfunction
+
+  // Restart the per-context event tracking at a reset
+  // Management keeps the last state it was sent, so last_reported survives
+  // both resets; every pending flag is set, so every context owes its state.
+  // Records around a reset repeat the same type 1 words, so a word can match
+  // an earlier record whose event was lost; the lost flag that the reset owes
+  // covers those losses, and skipping them does not call for another.
+  function automatic void events_restart();
     for (int c = 0; c < CONTEXTS; c++) begin
-      pending_state[c] = 0;
-      last_reported[c] = '0;
+      pending_state[c] = 1;
+      fresh_record[c] = 0;
+      events_since_reset[c] = 0;
     end
     lost_owed = 1;
     loss_seen = 0;
     lost_on_error = 0;
+    reset_window = 1;
+  endfunction
+
+  // Forget the candidates at a core reset
+  function automatic void events_core_reset();
+    keep_stale_words();
+    record_events.delete();
+    error_events.delete();
+    events_restart();
   endfunction
 
   // Resolve the candidates at a FIFO reset from the management side
+  // The FIFO's contents are lost and the write side sets every pending flag
+  // while it is in reset, so every candidate so far becomes a stale word.
   function automatic void events_mgmt_reset();
-    event_item_t kept[$];
-    foreach (record_events[i]) begin
-      event_item_t item;
-      item = record_events[i];
-      if (cycle - item.t0 <= IN_FLIGHT_CYCLES) begin
-        item.optional = 1;
-        kept.push_back(item);
-      end else if (!item.is_record) begin
-        pending_state[item.context_id] = 1;
-      end else if (item.changed || pending_state[item.context_id] != 0) begin
-        pending_state[item.context_id] = item.strict && !item.optional && pending_state[item.context_id] != 2 ? 0 : 2;
-      end
-    end
-    record_events = kept;
-    foreach (error_events[i])
-      error_events[i].optional = 1;
-    lost_owed = 1;
-    loss_seen = 0;
+    keep_stale_words();
+    record_events.delete();
+    error_events.delete();
+    events_restart();
+    model.fifo_reset();
     pending_uncertain = 1;
+  endfunction
+
+  // Take a word at the edge on which a reset pin is seen
+  function automatic void observe_stale(logic [63:0] word);
+    bit found;
+    found = 0;
+    foreach (stale_words[i])
+      if (stale_words[i] == {word[63:62], 1'b0, word[60:0]})
+        found = 1;
+    events_seen++;
+    if (!found)
+      fail($sformatf("event %h taken at a reset is no word written before it", word));
+    else if (word[63:62] != 2'd2)
+      last_reported[word[7:0]] = word[56:8];
+  endfunction
+
+  // Check that an offered word is one the model expects
+  function automatic void check_offered(logic [63:0] word);
+    bit found;
+    found = 0;
+    if (word[63:62] == 2'd2) begin
+      foreach (error_events[i])
+        if (error_events[i].word == {word[63:62], 1'b0, word[60:0]})
+          found = 1;
+    end else begin
+      foreach (record_events[i])
+        if (record_events[i].is_record && record_events[i].context_id == int'(word[7:0]) && record_events[i].defects == word[56:8]
+            && (word[63:62] == 2'd1 || record_events[i].changed) && (word[63:62] == 2'd0 || !record_events[i].changed))
+          found = 1;
+    end
+    if (!found)
+      fail($sformatf("evt_valid offers %h, which the model does not expect", word));
+  endfunction
+
+  // Compare management's last known state with the model
+  // Only contexts with a record since the last reset or provisioning write
+  // whose event could not be lost are compared.
+  function automatic void check_last_known(string where);
+    int compared;
+    compared = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!fresh_record[c])
+        continue;
+      compared++;
+      if (last_reported[c] !== model.word_defects(model.words[c]))
+        fail($sformatf("%s: context %0d, last event state %h, model %h", where, c, last_reported[c], model.word_defects(model.words[c])));
+    end
+    $display("[%0.1f ns] %s: last known state of %0d contexts matches the model", $realtime, where, compared);
   endfunction
 
   // Take one packet seen by the engine
   function automatic void take_packet(logic [1:0] kind, logic [127:0] data, bit spacing_error);
     packet_result_t r;
+    if (events_exact)
+      reset_window = 0;
     r = model.packet(kind, data, spacing_error);
     if (!r.accepted) begin
       error_item_t e;
       e.word = r.error_event;
       e.strict = events_exact;
-      e.optional = 0;
       error_events.push_back(e);
       return;
     end
@@ -527,19 +591,21 @@ module mojarra_dce_tb;
       item.defects = r.event_defects;
       item.changed = r.event_changed;
       item.strict = events_exact;
-      item.optional = 0;
+      item.in_reset = reset_window;
       item.t0 = cycle;
       record_events.push_back(item);
+      fresh_record[item.context_id] = events_exact;
       if (!events_exact)
         pending_uncertain = 1;
     end else if (r.sets_pending) begin
       event_item_t item;
       item.is_record = 0;
       item.context_id = int'(data[7:0]);
+      fresh_record[item.context_id] = 0;
       item.defects = '0;
       item.changed = 0;
       item.strict = events_exact;
-      item.optional = 0;
+      item.in_reset = reset_window;
       item.t0 = cycle;
       record_events.push_back(item);
     end
@@ -576,6 +642,7 @@ module mojarra_dce_tb;
       fail($sformatf("latency %0d of the packet at cycle %0d does not follow the slot phase", latency, o.t0));
       return;
     end
+    output_latency[o.t0] = latency;
     if (latency > max_latency)
       max_latency = latency;
     outputs_checked++;
@@ -625,6 +692,7 @@ module mojarra_dce_tb;
     release_tracking = 0;
     mgmt_grace = 1;
     mgmt_grace_edges = 0;
+    valid_low_edge = 4;
   end
 
   always @(posedge core_rst_n) begin
@@ -635,6 +703,8 @@ module mojarra_dce_tb;
   always @(negedge mgmt_rst_n) begin
     if (checks_on)
       events_mgmt_reset();
+    if (!mgmt_grace)
+      valid_low_edge = 2;
     mgmt_grace = 1;
     mgmt_grace_edges = 0;
   end
@@ -700,16 +770,21 @@ module mojarra_dce_tb;
   logic [63:0] offered_word = '0;
   bit offered = 0;
 
+  // An event offered before the read side enters reset may still be taken,
+  // but only as a word written before the reset. evt_valid must be low from
+  // the second edge after mgmt_rst_n falls and the fourth after core_rst_n falls.
   always @(posedge mgmt_clk) begin
     if (checks_on) begin
       if (mgmt_grace) begin
         mgmt_grace_edges++;
-        if (mgmt_grace_edges >= 2 && (core_rst_n === 1'b0 || mgmt_rst_n === 1'b0) && evt_valid !== 1'b0)
+        if (mgmt_grace_edges >= valid_low_edge && (core_rst_n === 1'b0 || mgmt_rst_n === 1'b0) && evt_valid !== 1'b0)
           fail("evt_valid high during a reset");
-        if (core_rst_n === 1'b1 && mgmt_rst_n === 1'b1 && mgmt_grace_edges >= 2)
+        if (evt_valid === 1'b1 && evt_ready === 1'b1)
+          observe_stale(evt_data);
+        if (core_rst_n === 1'b1 && mgmt_rst_n === 1'b1 && mgmt_grace_edges >= valid_low_edge) begin
           mgmt_grace = 0;
-        if (mgmt_grace_edges <= 1 && evt_valid === 1'b1 && evt_ready === 1'b1)
-          fail("event taken at the edge of a reset");
+          stale_words.delete();
+        end
         offered = 0;
       end else begin
         if (evt_valid !== 1'b0 && evt_valid !== 1'b1)
@@ -718,6 +793,8 @@ module mojarra_dce_tb;
           fail("evt_valid fell before the event was taken");
         if (offered && evt_valid === 1'b1 && evt_data !== offered_word)
           fail($sformatf("evt_data changed from %h to %h before it was taken", offered_word, evt_data));
+        if (evt_valid === 1'b1 && !offered)
+          check_offered(evt_data);
         offered = 0;
         if (evt_valid === 1'b1) begin
           if (evt_ready === 1'b1)
@@ -730,6 +807,65 @@ module mojarra_dce_tb;
       end
     end
   end
+
+  // Outputs change only on their own clock edge
+  realtime core_edge_time = -1.0;
+  realtime mgmt_edge_time = -1.0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  always @(posedge mgmt_clk)
+    mgmt_edge_time = $realtime;
+
+  always @(evt_valid or evt_data)
+    if (checks_on && $realtime != mgmt_edge_time)
+      fail($sformatf("evt_valid or evt_data changed %0.3f ns after the last mgmt_clk edge", $realtime - mgmt_edge_time));
+
+  always @(act_valid or act_kind or act_data)
+    if (checks_on && $realtime != core_edge_time)
+      fail($sformatf("act_valid, act_kind or act_data changed %0.3f ns after the last core_clk edge", $realtime - core_edge_time));
+
+`ifdef DCE_TB_FIFO_PROBES
+  // Check the FIFO reset handshake flops against their own clocks
+  // These names are internal to the event FIFO, so the check is left out of
+  // the sign-off bench, which must not reach inside the design.
+  int write_reset_changes = 0;
+  int read_request_changes = 0;
+  int read_reset_changes = 0;
+
+  always @(dut.u_event_fifo.write_reset_q)
+    if (checks_on) begin
+      write_reset_changes++;
+      if ($realtime != core_edge_time)
+        fail($sformatf("write_reset_q changed %0.3f ns after the last core_clk edge", $realtime - core_edge_time));
+    end
+
+  always @(dut.u_event_fifo.read_request_q)
+    if (checks_on) begin
+      read_request_changes++;
+      if ($realtime != mgmt_edge_time)
+        fail($sformatf("read_request_q changed %0.3f ns after the last mgmt_clk edge", $realtime - mgmt_edge_time));
+    end
+
+  always @(dut.u_event_fifo.read_reset_q)
+    if (checks_on) begin
+      read_reset_changes++;
+      if ($realtime != mgmt_edge_time)
+        fail($sformatf("read_reset_q changed %0.3f ns after the last mgmt_clk edge", $realtime - mgmt_edge_time));
+    end
+
+  // Require the handshake flops to have moved in a reset run
+  function automatic void check_probes_moved(bit request);
+    $display("handshake flop changes: write_reset_q %0d, read_request_q %0d, read_reset_q %0d",
+             write_reset_changes, read_request_changes, read_reset_changes);
+    if (write_reset_changes == 0 || read_reset_changes == 0 || (request && read_request_changes == 0))
+      fail("a reset handshake flop never changed");
+  endfunction
+`else
+  function automatic void check_probes_moved(bit request);
+  endfunction
+`endif
 
   // Management read pace: 0 stopped, 1 every cycle, N one cycle in N
   int read_pace = 1;
@@ -801,7 +937,8 @@ module mojarra_dce_tb;
     model = new();
     events_core_reset();
     for (int c = 0; c < CONTEXTS; c++)
-      pending_state[c] = 0;
+      last_reported[c] = '0;
+    stale_words.delete();
     checks_on = 1;
     mgmt_grace = 1;
     mgmt_grace_edges = 0;
@@ -1101,7 +1238,110 @@ module mojarra_dce_tb;
     for (int i = 0; i < 200; i++)
       mixed_packet(urange(0, 31), 2, 20, 20);
     drain_events();
+    check_last_known("after the core reset");
     progress("traffic after the core reset");
+  endtask
+
+  // Leave no stale alarm when a reset loses a queued clearing event
+  // Kind 0 pulses mgmt_rst_n and kind 1 core_rst_n after the clearing event of
+  // context 7 is queued; kind 2 pulses core_rst_n while the alarm still stands.
+  task automatic stale_alarm_case(int kind);
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    int c;
+    c = 7;
+    read_pace = 1;
+    send(2'd1, cfg_level(c, 0, 32'h0, 2, 0, 0, 0), 2);
+    quiet_levels(stat, bdi, bip);
+    stat[0] = 3'b111;
+    for (int i = 0; i < 3; i++)
+      send(2'd0, plain_record(c, 40 + i, stat, bdi, bip, 0), 4);
+    drain_events();
+    if (last_reported[c][0] !== 1'b1)
+      fail("context 7: AIS was not reported before the reset");
+
+    // Queue the clearing event and hold it in the FIFO
+    read_pace = 0;
+    idle(4);
+    stat[0] = 3'b001;
+    if (kind != 2)
+      for (int i = 0; i < 3; i++)
+        send(2'd0, plain_record(c, 43 + i, stat, bdi, bip, 0), 4);
+    idle(20);
+    if (kind != 2 && evt_valid !== 1'b1)
+      fail("context 7: the clearing event is not waiting in the FIFO");
+    progress($sformatf("stale alarm case %0d: %s", kind, kind == 2 ? string'("alarm standing") : string'("clearing event queued")));
+
+    // Pulse one reset pin between clock edges
+    events_exact = 0;
+    @(posedge mgmt_clk);
+    #1.13;
+    if (kind == 0)
+      mgmt_rst_n = 0;
+    else
+      core_rst_n = 0;
+    #2.1;
+    mgmt_rst_n = 1;
+    core_rst_n = 1;
+    while (rec_ready !== 1'b1)
+      @(negedge core_clk);
+    read_pace = 1;
+    idle(60);
+    events_exact = 1;
+
+    // Send records of context 7 with no change
+    for (int i = 0; i < 2; i++)
+      send(2'd0, plain_record(c, 46 + i, stat, bdi, bip, 0), 4);
+    drain_events();
+    if (events_since_reset[c] == 0)
+      fail("context 7: no event after the reset");
+    if (last_reported[c][0] !== 1'b0)
+      fail("context 7: management still sees AIS after the reset");
+    check_last_known($sformatf("stale alarm case %0d", kind));
+  endtask
+
+  // Pulse one reset pin between clock edges while events flow
+  task automatic reset_edge_case(bit core, real width);
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    line_init();
+    provision_line(0, 31, 1);
+    sweep(0, 31, 4);
+    drain_events();
+    read_pace = 1;
+    traffic_stop = 0;
+    fork
+      begin
+        for (int i = 0; !traffic_stop; i++) begin
+          quiet_levels(stat, bdi, bip);
+          stat[0] = ((i / 96) % 2) ? 3'b111 : 3'b001;
+          send(2'd0, plain_record(i % 32, 40 + (i % 20), stat, bdi, bip, 0), 2 + (i % 2));
+        end
+      end
+      begin
+        idle(60);
+        @(posedge mgmt_clk);
+        #1.13;
+        events_exact = 0;
+        if (core)
+          core_rst_n = 0;
+        else
+          mgmt_rst_n = 0;
+        #(width);
+        core_rst_n = 1;
+        mgmt_rst_n = 1;
+        idle(120);
+        traffic_stop = 1;
+      end
+    join
+    idle(60);
+    events_exact = 1;
+    progress($sformatf("%s pulse of %0.2f ns between clock edges", core ? string'("core_rst_n") : string'("mgmt_rst_n"), width));
+    sweep(0, 31, 4);
+    drain_events();
+    check_last_known($sformatf("%s pulse of %0.2f ns", core ? string'("core_rst_n") : string'("mgmt_rst_n"), width));
   endtask
 
   task automatic test_core_reset();
@@ -1109,6 +1349,11 @@ module mojarra_dce_tb;
     core_reset_case(60.0, 1, 0);
     core_reset_case(0.6, 1, 1);
     core_reset_case(25.0, 0, 0);
+    stale_alarm_case(1);
+    stale_alarm_case(2);
+    reset_edge_case(1, 1.3);
+    reset_edge_case(1, 0.6);
+    check_probes_moved(0);
   endtask
 
   // Management reset in mid-traffic
@@ -1159,6 +1404,7 @@ module mojarra_dce_tb;
     for (int i = 0; i < 200; i++)
       mixed_packet(urange(0, 31), 2, 20, 20);
     drain_events();
+    check_last_known("after the management reset");
     progress("traffic after the management reset");
   endtask
 
@@ -1166,6 +1412,10 @@ module mojarra_dce_tb;
     mgmt_reset_case(2.1);
     mgmt_reset_case(100.0);
     mgmt_reset_case(0.9);
+    stale_alarm_case(0);
+    reset_edge_case(0, 2.1);
+    reset_edge_case(0, 0.6);
+    check_probes_moved(1);
   endtask
 
   bit storm_errors = 0;
@@ -1213,6 +1463,7 @@ module mojarra_dce_tb;
       events_exact = 1;
       storm_sweeps(3'b101, 1, 4);
       drain_events();
+      check_last_known("after the storm");
       for (int c = 0; c < CONTEXTS; c++)
         if (last_reported[c] !== model.word_defects(model.words[c]))
           fail($sformatf("context %0d: last event state %h, model %h", c, last_reported[c], model.word_defects(model.words[c])));
@@ -1443,6 +1694,134 @@ module mojarra_dce_tb;
     end
   endtask
 
+  int silence_gaps[$] = '{1, 15, 16, 17, 20, 33};
+
+  // Resume a context after a silence of many second boundaries
+  // Profile 2 has DEGTHR 5 and DEGM 2. The second before the silence is bad
+  // and is closed by the first record after it; a stamp that wraps would add
+  // its count to the new second instead.
+  task automatic silence_case(int gap);
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    level_fields_t f;
+    int c;
+    int other;
+    c = 60;
+    other = 61;
+    send(2'd1, cfg_reset(c), 2);
+    send(2'd1, cfg_level(c, 0, 32'h0, 2, 2, 0, 0), 2);
+    send(2'd1, cfg_level(c, 1, 32'h0, 1, 2, 1, 0), 2);
+    quiet_levels(stat, bdi, bip);
+
+    // Count 8 errored blocks in second k
+    pulse_second();
+    send(2'd0, plain_record(other, 40, stat, bdi, bip, 0), 2);
+    bip[0] = 4'd3;
+    bip[1] = 4'd1;
+    for (int i = 0; i < 8; i++)
+      send(2'd0, plain_record(c, 40 + i, stat, bdi, bip, 0), 2);
+
+    // Let the other context run through the silence
+    quiet_levels(stat, bdi, bip);
+    for (int g = 0; g < gap; g++) begin
+      if (g % 2 == 0) begin
+        pulse_second();
+        send(2'd0, plain_record(other, 41 + g % 20, stat, bdi, bip, 0), 2);
+      end else begin
+        send(2'd0, plain_record(other, 41 + g % 20, stat, bdi, bip, 0), 2, 1);
+      end
+    end
+
+    // Resume with 3 errored blocks and read the count back
+    bip[0] = 4'd2;
+    bip[1] = 4'd2;
+    for (int i = 0; i < 3; i++)
+      send(2'd0, plain_record(c, 50 + i, stat, bdi, bip, 0), 2);
+    send(2'd2, read_req(c, 7, 0), 2);
+    send(2'd2, read_req(c, 8, 0), 2);
+    f = dce_model::get_fields(model.words[c], 0);
+    if (f[31:12] != 20'd3 || f[35:32] != 4'd1 || f[36] != 1'b0)
+      fail($sformatf("silence of %0d seconds: model count %0d run %0d dDEG %0d, expected 3, 1, 0", gap, f[31:12], f[35:32], f[36]));
+
+    // Make the resumed second bad too, so dDEG rises at its close
+    for (int i = 0; i < 3; i++)
+      send(2'd0, plain_record(c, 53 + i, stat, bdi, bip, 0), 2);
+    pulse_second();
+    quiet_levels(stat, bdi, bip);
+    send(2'd0, plain_record(c, 56, stat, bdi, bip, 0), 2);
+    send(2'd2, read_req(c, 7, 0), 2);
+    f = dce_model::get_fields(model.words[c], 0);
+    if (f[36] != 1'b1)
+      fail($sformatf("silence of %0d seconds: model dDEG %0d after two bad seconds", gap, f[36]));
+
+    // Clear dDEG with two good seconds
+    for (int s = 0; s < 2; s++) begin
+      pulse_second();
+      send(2'd0, plain_record(c, 57 + s, stat, bdi, bip, 0), 2);
+    end
+    send(2'd2, read_req(c, 7, 0), 2);
+    f = dce_model::get_fields(model.words[c], 0);
+    if (f[36] != 1'b0)
+      fail($sformatf("silence of %0d seconds: model dDEG %0d after two good seconds", gap, f[36]));
+    progress($sformatf("silence of %0d seconds", gap));
+  endtask
+
+  // Mark a second boundary against the slot phase of an errored record
+  // Profile 3 has DEGTHR 4 and DEGM 1. The context has 3 errored blocks; a
+  // fourth in the cycle before rec_second makes the old second bad, while a
+  // fourth in the same cycle as rec_second belongs to the new second.
+  int phase_seen[2][2];
+
+  task automatic phase_case(int offset, bit same_cycle);
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    level_fields_t f;
+    longint sampled;
+    int c;
+    c = 62;
+    send(2'd1, cfg_reset(c), 2);
+    send(2'd1, cfg_level(c, 0, 32'h0, 2, 3, 0, 0), 2);
+    quiet_levels(stat, bdi, bip);
+    pulse_second();
+    send(2'd0, plain_record(63, 40, stat, bdi, bip, 0), 2);
+    bip[0] = 4'd5;
+    for (int i = 0; i < 3; i++)
+      send(2'd0, plain_record(c, 40 + i, stat, bdi, bip, 0), 2);
+
+    // Choose the parity of the cycle that samples the record
+    idle(2);
+    if ((cycle + 1) % 2 != offset % 2)
+      idle(1);
+
+    // Present the fourth errored record and the boundary
+    if (same_cycle) begin
+      send(2'd0, plain_record(c, 43, stat, bdi, bip, 0), 1, 1);
+      sampled = cycle;
+    end else begin
+      send(2'd0, plain_record(c, 43, stat, bdi, bip, 0), 1);
+      sampled = cycle;
+      pulse_second();
+    end
+    idle(3);
+
+    // Close the old second with a clean record
+    quiet_levels(stat, bdi, bip);
+    send(2'd0, plain_record(c, 44, stat, bdi, bip, 0), 2);
+    send(2'd2, read_req(c, 7, 0), 2);
+    idle(10);
+    f = dce_model::get_fields(model.words[c], 0);
+    if (f[36] != !same_cycle || f[31:12] != (same_cycle ? 20'd1 : 20'd0))
+      fail($sformatf("boundary %s the record: model dDEG %0d count %0d", same_cycle ? string'("with") : string'("after"), f[36], f[31:12]));
+    if (!output_latency.exists(sampled))
+      fail($sformatf("no output latency for the record at cycle %0d", sampled));
+    else
+      phase_seen[same_cycle][output_latency[sampled] - LATENCY_EVEN] = 1;
+    progress($sformatf("boundary %s the record, offset %0d, latency %0d", same_cycle ? string'("with") : string'("one cycle after"),
+                       offset, output_latency.exists(sampled) ? output_latency[sampled] : -1));
+  endtask
+
   task automatic test_degrade();
     send(2'd1, cfg_profile(0, 0, 3, 2, 0));
     send(2'd1, cfg_profile(0, 1, 20'hFFFFF, 1, 0));
@@ -1513,7 +1892,25 @@ module mojarra_dce_tb;
     end
     drain_events();
     progress("profile changes");
+
+    // Close a second after long silences, 4-bit stamp aliases included
+    send(2'd1, cfg_profile(0, 2, 5, 2, 0), 2);
+    send(2'd1, cfg_profile(0, 3, 4, 1, 0), 2);
+    foreach (silence_gaps[i])
+      silence_case(silence_gaps[i]);
+
+    // Mark the boundary against both slot phases
+    for (int offset = 0; offset < 4; offset++) begin
+      phase_case(offset, 0);
+      phase_case(offset, 1);
+    end
+    for (int same = 0; same < 2; same++)
+      for (int phase = 0; phase < 2; phase++)
+        if (!phase_seen[same][phase])
+          fail($sformatf("boundary %s the record never met latency %0d", same ? string'("with") : string'("after"), LATENCY_EVEN + phase));
+    drain_events();
   endtask
+
 
   // Suppression across parents and TCM nesting
   task automatic test_suppress();
