@@ -62,11 +62,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/post_global_place.tcl
 export MOJARRA_SCAN_CHAINS = 8
 
 # Clock tree and repair
+# Left to choose, the tree builder took BUFx24 for all 972 tree buffers and added 634 dummy
+# loads, so the tree above the clock gates dominated idle power (run route-03). The tree is built
+# from BUFx4 and BUFx8 under a BUFx12 root, with no dummy loads.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/pre_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_CONFIG_DIR)/layer_rc.tcl
