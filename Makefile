@@ -5,7 +5,8 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/mojarra_dce.toml
 JOBS ?= 8
 
-.PHONY: all ci bench lock signoff layout-picture four-state four-state-selftest scan-shift scan-shift-selftest
+.PHONY: all ci bench lock signoff layout-picture four-state four-state-selftest scan-shift scan-shift-selftest \
+  reset-probe reset-probe-selftest idle-power idle-power-selftest clock-tree clock-tree-selftest
 
 all: bench
 
@@ -43,10 +44,42 @@ scan-shift:
 scan-shift-selftest:
 	bash scripts/scan_shift_sim.sh --selftest $(SCAN_ODB)
 
-# Route to GDS, run the full sign-off and the project's own checks
+# FIFO reset handshake flops change only on their own clock edge
+reset-probe:
+	bash scripts/reset_probe_sim.sh
+
+reset-probe-selftest:
+	bash scripts/reset_probe_sim.sh --selftest
+
+# Idle against full-load standard-cell power, from gate-level runs of the bench
 FULL_WORK ?= build/flow_full
+POWER_ODB ?= $(FULL_WORK)/results/asap7/mojarra_dce/base/6_final.odb
+POWER_SPEF ?= $(FULL_WORK)/results/asap7/mojarra_dce/base/6_final.spef
+idle-power:
+	bash scripts/idle_power.sh $(POWER_ODB) $(POWER_SPEF)
+
+idle-power-selftest:
+	bash scripts/idle_power.sh --selftest $(POWER_ODB) $(POWER_SPEF)
+
+# Insertion delay and skew of each clock at SS and FF
+CLOCK_ODB ?= $(POWER_ODB)
+CLOCK_SPEF ?= $(POWER_SPEF)
+clock-tree:
+	bash scripts/clock_tree_report.sh $(CLOCK_ODB) $(CLOCK_SPEF)
+
+clock-tree-selftest:
+	bash scripts/clock_tree_report.sh --selftest $(CLOCK_ODB)
+
+# Route to GDS, run the full sign-off and the project's own checks
+# Every step runs, so that one miss does not hide the others; the target fails if any failed.
 signoff:
 	$(MAKE) final FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
-	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
-	$(MAKE) four-state
-	$(MAKE) scan-shift SCAN_ODB=$(FULL_WORK)/results/asap7/mojarra_dce/base/6_final.odb
+	$(MAKE) handoff FLOW_WORK=$(FULL_WORK)
+	status=0; \
+	signoff run $(CONFIG) -D flow_work=$(FULL_WORK) --out build/signoff/full -j $(JOBS) || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(POWER_ODB) || status=1; \
+	$(MAKE) reset-probe || status=1; \
+	$(MAKE) idle-power || status=1; \
+	$(MAKE) clock-tree || status=1; \
+	exit $$status

@@ -33,7 +33,7 @@ FLOW_ORFS_SYNTH = $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE) HB*_ASAP7*"
 FLOW_OPENROAD = env MOJARRA_ROOT=$(FLOW_ROOT) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) \
   openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: platform platform-selftest synth floorplan place ci-place cts route final timing-report check-floorplan check-floorplan-selftest
+.PHONY: platform platform-selftest synth floorplan place ci-place cts route final timing-report check-floorplan check-floorplan-selftest vt-selftest
 
 # Technology set-up
 platform: $(FLOW_PLATFORM)/.complete
@@ -89,3 +89,33 @@ check-floorplan:
 # Show that the floorplan check fails on a planted fault
 check-floorplan-selftest:
 	$(FLOW_ROOT)/flow/check_floorplan_selftest.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/selftest
+
+# Hand-off views of the routed block: abstract, netlist, SPEF, chain list, SDC per mode and
+# Liberty per corner, each corner in a session of its own
+HANDOFF_DIR ?= $(FLOW_WORK)/handoff
+FLOW_SS_LIBS = $$(ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
+  $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
+FLOW_FF_LIBS = $$(ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib* \
+  $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
+FLOW_HANDOFF = env HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/handoff.tcl
+
+.PHONY: handoff
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=layout $(FLOW_HANDOFF)
+	HANDOFF_VIEW=slow HANDOFF_MODE=func HANDOFF_LIBS="$(FLOW_SS_LIBS)" $(FLOW_HANDOFF)
+	HANDOFF_VIEW=fast HANDOFF_MODE=func HANDOFF_LIBS="$(FLOW_FF_LIBS)" $(FLOW_HANDOFF)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=func HANDOFF_LIBS="$(FLOW_SS_LIBS)" $(FLOW_HANDOFF)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_LIBS="$(FLOW_SS_LIBS)" $(FLOW_HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/mojarra_dce.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/mojarra_dce.gds
+	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/mojarra_dce_scan_chains.txt
+	ls -l $(HANDOFF_DIR)
+
+# Show that the SLVT check fails on a database with too many SLVT cells
+vt-selftest:
+	if FLOW_STAGE=place FLOW_VT_SELFTEST=1 $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_vt.tcl; then \
+	  echo "vt-selftest: FAIL the SLVT check passed a planted excess"; exit 1; \
+	else \
+	  echo "vt-selftest: PASS the SLVT check failed on the planted excess"; \
+	fi

@@ -9,6 +9,21 @@ set limit_pct 25.0
 set databases {synth 1_synth.odb place 3_3_place_gp.odb cts 4_cts.odb route 5_route.odb final 6_final.odb}
 read_db $results/[dict get $databases $stage]
 
+# Plant an SLVT excess for the self-test
+# Every second LVT cell with an SLVT twin is swapped in memory; nothing is written back.
+set selftest [expr {[info exists ::env(FLOW_VT_SELFTEST)] && $::env(FLOW_VT_SELFTEST)}]
+if {$selftest} {
+  set toggle 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name]} continue
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL" || [incr toggle] % 2} continue
+    $inst swapMaster $twin
+  }
+  puts "vt: self-test, every second LVT cell swapped to SLVT in memory"
+}
+
 # Count standard cells by Vt, leaving out taps, fill, decap and macros
 set counts [dict create L 0 SL 0 other 0]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -25,9 +40,11 @@ set share [expr {100.0 * [dict get $counts SL] / max($total, 1)}]
 set report [format "vt: %s: %d cells, LVT %d, SLVT %d (%.1f%%), other %d" $stage $total \
   [dict get $counts L] [dict get $counts SL] $share [dict get $counts other]]
 puts $report
-set out [open $results/vt_$stage.txt w]
-puts $out $report
-close $out
+if {!$selftest} {
+  set out [open $results/vt_$stage.txt w]
+  puts $out $report
+  close $out
+}
 
 # Hold the SLVT share to the specification's limit
 if {$share > $limit_pct} {

@@ -28,16 +28,20 @@ step() {
 # Check that every tool is installed
 step "tools" bash scripts/check_tools.sh
 
-# Judge lock, design, bench and mutants
-step "sign-off lock, design, bench, mutants" \
-  signoff run $config --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+# Judge lock, design, bench, coverage and mutants
+step "sign-off lock, design, bench, coverage, mutants" \
+  signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # Simulate four-state from unknown registers
 step "four-state simulation after reset" make four-state
 step "four-state simulation fails on a planted fault" make four-state-selftest
 
+# Probe the FIFO reset handshake against its clocks
+step "reset handshake flops change only on their own clock edge" make reset-probe
+
 # Run the flow through global placement with its own checks
 step "flow through global placement" make ci-place
+step "SLVT check fails on a planted excess" make vt-selftest
 
 # Judge constraints and taps on the placed database
 step "early sign-off on the placed database" \
