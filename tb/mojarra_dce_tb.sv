@@ -161,6 +161,10 @@ module mojarra_dce_tb;
   longint events_lost = 0;
   longint errors_seen = 0;
 
+  // Words taken while a directed check collects them
+  bit capture_on = 0;
+  logic [63:0] captured_words[$];
+
   // Reset tracking
   bit core_grace = 0;
   bit core_in_reset = 1;
@@ -418,6 +422,8 @@ module mojarra_dce_tb;
   // Match one observed event
   function automatic void observe_event(logic [63:0] word);
     events_seen++;
+    if (capture_on)
+      captured_words.push_back(word);
     if (word[63:62] == 2'd2)
       observe_error(word);
     else if (word[63:62] == 2'd3)
@@ -1471,6 +1477,120 @@ module mojarra_dce_tb;
     end
   endtask
 
+  // Fill the FIFO with one type 1 event from each of 66 contexts
+  // A context reset sets the pending flag, so each record sends its state,
+  // which is all zeros with every level off.
+  localparam int FIFO_EVENTS = 66;
+
+  task automatic fill_fifo(int first);
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    quiet_levels(stat, bdi, bip);
+    for (int c = first; c <= first + FIFO_EVENTS; c++)
+      send(2'd1, cfg_reset(c), 2);
+    drain_events();
+
+    // Stop management and fill every entry
+    read_pace = 0;
+    captured_words.delete();
+    capture_on = 1;
+    for (int c = first; c < first + FIFO_EVENTS; c++)
+      send(2'd0, plain_record(c, 0, stat, bdi, bip, 0), 4);
+    idle(40);
+  endtask
+
+  // Compare the words taken after the FIFO drained with the expected ones
+  function automatic void check_full_drain(string where, logic [63:0] expected[$]);
+    int error_count;
+    int failures_before;
+    failures_before = failures;
+    error_count = 0;
+    foreach (captured_words[i])
+      if (captured_words[i][63:62] == 2'd2 && captured_words[i][60:0] == expected[FIFO_EVENTS][60:0])
+        error_count++;
+    if (error_count != 1)
+      fail($sformatf("%s: engine-error event %h taken %0d times", where, expected[FIFO_EVENTS], error_count));
+    if (captured_words.size() != expected.size())
+      fail($sformatf("%s: %0d events taken, expected %0d", where, captured_words.size(), expected.size()));
+    foreach (expected[i])
+      if (i < captured_words.size() && captured_words[i] !== expected[i])
+        fail($sformatf("%s: event %0d is %h, expected %h", where, i, captured_words[i], expected[i]));
+    if (failures == failures_before)
+      $display("[%0.1f ns] %s: %0d events taken in the expected order", $realtime, where, captured_words.size());
+  endfunction
+
+  // Build the words of the full FIFO and of one engine error
+  function automatic void full_words(int first, ref logic [63:0] expected[$]);
+    expected.delete();
+    for (int c = first; c < first + FIFO_EVENTS; c++)
+      expected.push_back({2'd1, 54'd0, 8'(c)});
+  endfunction
+
+  function automatic logic [63:0] error_word(bit lost, int code, logic [1:0] kind, logic [7:0] context_id);
+    return {2'd2, lost, 47'd0, 4'(code), kind, context_id};
+  endfunction
+
+  // Engine errors while the FIFO is full
+  // An error that meets a full FIFO waits in the one-entry buffer and is
+  // written once management frees an entry, so it follows the 66 words.
+  task automatic errors_at_full_fifo();
+    logic [63:0] expected[$];
+    logic [127:0] d;
+    logic [2:0] stat[LEVELS];
+    bit bdi[LEVELS];
+    logic [3:0] bip[LEVELS];
+    int lost_index;
+    quiet_levels(stat, bdi, bip);
+
+    // Error alone, nothing lost
+    fill_fifo(100);
+    d = '0;
+    d[7:0] = 8'd77;
+    send(2'd3, d, 4);
+    idle(60);
+    drain_events();
+    capture_on = 0;
+    full_words(100, expected);
+    expected.push_back(error_word(0, 2, 2'd3, 8'd77));
+    check_full_drain("error at a full FIFO", expected);
+
+    // Record event lost next to a spacing error
+    // The record's event is lost, so the waiting error carries the lost flag
+    // and the next record of context 232 sends its state as pending.
+    fill_fifo(166);
+    send(2'd0, plain_record(232, 1, stat, bdi, bip, 0), 1);
+    send(2'd2, read_req(9, 7, 0), 4);
+
+    // Drop the lost record from the candidates
+    // The error's lost flag is left to the check below, because the matcher
+    // owes a flag only for losses that it resolves itself.
+    lost_index = -1;
+    foreach (record_events[i])
+      if (record_events[i].is_record && record_events[i].context_id == 232)
+        lost_index = i;
+    if (lost_index < 0)
+      fail("record of context 232 was not taken");
+    else
+      record_events.delete(lost_index);
+    pending_state[232] = 1;
+    events_lost++;
+    foreach (error_events[i])
+      if (error_events[i].word == error_word(0, 1, 2'd2, 8'd9))
+        error_events[i].strict = 0;
+    idle(60);
+    drain_events();
+    send(2'd0, plain_record(232, 2, stat, bdi, bip, 0), 4);
+    drain_events();
+    capture_on = 0;
+    full_words(166, expected);
+    expected.push_back(error_word(1, 1, 2'd2, 8'd9));
+    expected.push_back({2'd1, 54'd0, 8'd232});
+    check_full_drain("record event lost at a full FIFO", expected);
+    read_pace = 1;
+    progress("errors at a full FIFO");
+  endtask
+
   // Engine errors
   task automatic test_errors();
     logic [127:0] d;
@@ -1531,6 +1651,8 @@ module mojarra_dce_tb;
     end
     drain_events();
     progress("errors next to record events");
+
+    errors_at_full_fifo();
   endtask
 
   // Trail trace and signature slices read back from the array
