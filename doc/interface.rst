@@ -525,8 +525,9 @@ while the FIFO has no room or a record event takes the cycle. Errors on
 consecutive cycles are therefore all written while the FIFO has room. An
 error that finds the buffer full is lost and sets the lost flag. An error
 that the FIFO refuses stays in the push register and is offered again, so
-while the FIFO is full one error waits there and one more in the buffer. The order
-of an engine-error event against the events of neighbouring records is free.
+while the FIFO is full one error waits there and one more in the buffer. The
+order of an engine-error event against the events of neighbouring records is
+free.
 
 The lost flag is carried by the next event written and then clears. It is
 set by a core-domain reset, by a FIFO reset from either reset pin, and by

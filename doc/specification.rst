@@ -458,11 +458,11 @@ the block's power pins.
      - standard-cell rows
    * - M5
      - 0.12 um
-     - 2.16 um
-     - also the macro grid over all 13 macros, joined to their M4 pins
+     - 5.4 um, 2.16 um over the macros
+     - the macro grid over all 13 macros is joined to their M4 pins
    * - M6
      - 0.288 um
-     - 4.32 um
+     - 5.4 um
      -
    * - M7
      - 0.544 um
@@ -476,7 +476,44 @@ the block's power pins.
 Vias between M6 and M7 are cut at a pitch of 0.078 um and between M8 and M9
 at 0.114 um, because the default arrays break the via spacing rules. For
 the static drop each state macro draws 3 mW and the FIFO macro 2 mW, and
-each rail may drop at most 3%.
+each rail may drop at most 3%. Every M5 strap over the rows is joined to
+the M2 rails by a stack of V2 to V4 vias on every row, and each stack blocks
+M3 and M4 tracks next to the cell pins. At a 2.16 um pitch these stacks
+crowded the pin layers, so the core grid's M5 and M6 straps stand 5.4 um
+apart; the M7 to M9 mesh above them carries the current across the block.
+
+Clock tree
+----------
+
+Each clock is one tree from its pin. The tree is built from BUFx4 and BUFx8
+cells under a BUFx12 root, with clock wires estimated on M5, and with no
+dummy loads. Every register bank behind a ``dce_clock_gate`` gets its own
+subtree below the gate, so in idle only the tree down to the 116 gates and
+the few ungated flip-flops toggles. The macros' clock pins are taken off
+the tree while it is built and then hung on the nearest leaf net of the
+register tree, which clocks them with the ungated flip-flops, ahead of the
+gated banks by the gate and its subtree. That lead helps the macro read in
+stage R and costs the macro write in stage W; both paths are timed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - limit at SS
+     - reason
+   * - core_clk insertion delay
+     - 400 ps
+     - ``act_q`` must reach the east pins 380 ps and 28 ps of uncertainty
+       before the next edge, so 535 ps remain after the edge at the pin;
+       about 135 ps of clock-to-output and east-edge wire leave 400 ps
+   * - core_clk skew over register and macro clock pins
+     - 100 ps
+     - about a tenth of the period, so no stage loses more than that to
+       the tree
+   * - mgmt_clk insertion delay and skew
+     - 600 ps and 100 ps
+     - the event ports have 1.6 ns of a 3.2 ns cycle
 
 Timing budgets
 --------------
