@@ -64,9 +64,12 @@ export MOJARRA_SCAN_CHAINS = 8
 # Clock tree and repair
 # Left to choose, the tree builder took BUFx24 for all 972 tree buffers and added 634 dummy
 # loads, so the tree above the clock gates dominated idle power (run route-03). The tree is built
-# from BUFx4 and BUFx8 under a BUFx12 root, with no dummy loads.
+# from BUFx4 and BUFx8 under a BUFx12 root, with no dummy loads. Its 42 delay buffers, which
+# held the ungated flops back to the gated banks' latency, toggled in idle as well and took idle
+# power over its limit (run route-04), so no insertion delay is added; the ungated flops then
+# take their clock up to 190 ps before the gated banks, and repair times them as they are.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -dont_use_dummy_load
+  -root_buf BUFx12_ASAP7_75t_L -dont_use_dummy_load -no_insertion_delay
 export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
