@@ -486,14 +486,20 @@ Clock tree
 ----------
 
 Each clock is one tree from its pin. The tree is built from BUFx4 and BUFx8
-cells under a BUFx12 root, with clock wires estimated on M5, and with no
-dummy loads. Every register bank behind a ``dce_clock_gate`` gets its own
-subtree below the gate, so in idle only the tree down to the 116 gates and
-the few ungated flip-flops toggles. The macros' clock pins are taken off
-the tree while it is built and then hung on the nearest leaf net of the
-register tree, which clocks them with the ungated flip-flops, ahead of the
-gated banks by the gate and its subtree. That lead helps the macro read in
-stage R and costs the macro write in stage W; both paths are timed with it.
+cells under a BUFx12 root, with clock wires estimated on M5, with no dummy
+loads and with no insertion delay. Every register bank behind a
+``dce_clock_gate`` gets its own subtree below the gate, so in idle only the
+tree down to the 116 gates and the 147 ungated flip-flops toggles. Delay
+buffers that would hold the ungated flip-flops back to the gated banks'
+latency toggle in every cycle, and at the clock tree stage they drew a
+quarter of idle power, so the ungated flip-flops take their clock up to
+about 190 ps before the gated banks and are timed as they stand.
+
+The macros' clock pins are taken off the tree while it is built and then
+hung on the nearest leaf net of the register tree, which clocks them with
+the ungated flip-flops, ahead of the gated banks. That lead helps the macro
+read in stage R and the hold of the macro inputs, and costs the macro write
+in stage W; all of these paths are timed with it.
 
 .. list-table::
    :header-rows: 1

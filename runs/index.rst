@@ -67,6 +67,51 @@ a macro path is an estimate too.
      - 0
      - 25,703 after pass 0
      - 37,096 cells, 57.3%
+   * - route-02
+     - 5cc2cc9 and local flow edits
+     - clock tree, stopped
+     - -1,041 (bare exception)
+     - -56,821
+     - -17.6
+     - not routed
+     - not routed
+     - stopped; see the record
+   * - route-03
+     - 80d17a6
+     - detailed route, first pass
+     - +7.6 (global route)
+     - 0
+     - met (flow)
+     - 0
+     - 14,251 at 80% of pass 0
+     - 56%
+   * - place-04
+     - 120c2b8
+     - global placement
+     - +164.7
+     - 0
+     - -8.1 (before repair)
+     - not routed
+     - not routed
+     - 31,351 cells, 53.2% at floorplan
+   * - route-04
+     - 037a385
+     - detailed route, second pass
+     - +13.0 (global route)
+     - 0
+     - met (flow)
+     - 0
+     - 15,401 after pass 0
+     - 56%, idle power 17.8% (estimate)
+   * - route-05
+     - 79a32e1
+     - detailed route, first pass
+     - +20.5 (global route)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - R5_DRC
+     - idle power 14.8% (estimate)
 
 Records
 -------
@@ -85,3 +130,16 @@ Records
   stopped after its first pass.
 - `ci-03 <ci-03.rst>`_: the landing check of commit 493aefd with the wider
   pin channels; it passed, and its placed database is run place-03.
+- `route-02 <route-02.rst>`_: the thinner core grid and the SDC read again
+  after the scan swap; stopped after the clock tree on bare exceptions from
+  each clock, which the swap hook now removes.
+- `route-03 <route-03.rst>`_: the RTL with the FIFO reset handshake through
+  global route; detailed routing's first pass slow again.
+- `ci-04 <ci-04.rst>`_: the landing check of commit 120c2b8 with the reset
+  probe, coverage and the SLVT self-test; it passed, and its placed
+  database is run place-04.
+- `route-04 <route-04.rst>`_: small clock buffers and guides off M2; idle
+  power traced to the root tree's delay buffers; detailed route stopped in
+  its second pass.
+- `route-05 <route-05.rst>`_: the clock tree without insertion delay, idle
+  power within its limit at the clock tree stage.

@@ -1,0 +1,42 @@
+route-05: clock tree without insertion delay
+============================================
+
+``make cts`` and ``make route`` with ``FLOW_WORK=build/flow_f3`` from the
+placement of runs route-03 and route-04, with the clock tree of commit
+79a32e1: as route-04, and no insertion delay (``-no_insertion_delay``). The
+tree was first built with the same arguments given on the command line, and
+the setting was committed once its figures were known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 40
+
+   * - stage
+     - setup WNS / TNS at SS
+     - hold (flow)
+     - other figures
+   * - clock tree and repair
+     - +33.0 ps / 0
+     - +10.0 ps
+     - 3,014 hold buffers; 672 BUFx12 and 314 BUFx8 tree buffers, no delay
+       buffers
+   * - global route and repair
+     - +20.5 ps / 0
+     - +9.19 ps
+     - 0 overflow (M2 demand 79,292); 4 buffers; hold repair stopped 0.8 ps
+       inside its 10 ps margin (RSZ-0064); 56% utilization
+   * - detailed route
+     - not reached
+     -
+     - DR_PROGRESS
+
+Idle power at the clock tree stage (TT, placement parasitics, every pin
+annotated, so an estimate): idle 1.193 mW (clock network 0.935 mW), full
+load 8.051 mW (clock network 3.132 mW), 14.82% against the 15% limit. The
+margin is small, and routed parasitics can move it either way.
+
+The clock tree check at SS: core_clk insertion delay 426.4 ps against
+400 ps, skew 192.6 ps over register clock pins alone, because the 147
+ungated flip-flops now take their clock before the gated banks; mgmt_clk
+skew 167.9 ps (91.0 ps over registers alone). At FF, core_clk skew over
+registers is 129.7 ps. These stand in signoff/pending.
