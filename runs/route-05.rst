@@ -40,3 +40,17 @@ The clock tree check at SS: core_clk insertion delay 426.4 ps against
 ungated flip-flops now take their clock before the gated banks; mgmt_clk
 skew 167.9 ps (91.0 ps over registers alone). At FF, core_clk skew over
 registers is 129.7 ps. These stand in signoff/pending.
+
+An early sign-off run on the global-route database (``signoff run
+--early``) passed lock, placement (taps), exceptions, constrained and sdc:
+27,252 timed endpoints, 15 exceptions on 80 endpoints.
+
+The logic sits in the strip between the two macro rows and the west and
+east ends, so its own density is well above the block's 56%. In 10 um bins
+of the global-route database, 45 bins hold cells over 60 to 70% of their
+area and 3 bins over 70% (the densest 76.6%); 51 bins, inside the macros,
+hold almost none. Pin access on M2 in those bins is where detailed routing
+spends its time. The global-route database
+(``build/flow_f3/results/asap7/mojarra_dce/base/5_1_grt.odb``) is the
+starting point for the next detailed route, which needs a few hours on 12
+threads at this density.
