@@ -110,7 +110,7 @@ a macro path is an estimate too.
      - 0
      - +9.2 (flow)
      - 0
-     - R5_DRC
+     - 15,552 after pass 0
      - idle power 14.8% (estimate)
 
 Records
@@ -141,5 +141,6 @@ Records
 - `route-04 <route-04.rst>`_: small clock buffers and guides off M2; idle
   power traced to the root tree's delay buffers; detailed route stopped in
   its second pass.
+- `ci-05 <ci-05.rst>`_: the landing check of commit 725925a; it passed.
 - `route-05 <route-05.rst>`_: the clock tree without insertion delay, idle
   power within its limit at the clock tree stage.

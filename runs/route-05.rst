@@ -28,7 +28,9 @@ the setting was committed once its figures were known.
    * - detailed route
      - not reached
      -
-     - DR_PROGRESS
+     - first pass 40 minutes on 12 threads (with a CI run on the
+       machine), 15,552 violations; the second pass was running when the
+       run ended with the session
 
 Idle power at the clock tree stage (TT, placement parasitics, every pin
 annotated, so an estimate): idle 1.193 mW (clock network 0.935 mW), full
@@ -44,6 +46,19 @@ registers is 129.7 ps. These stand in signoff/pending.
 An early sign-off run on the global-route database (``signoff run
 --early``) passed lock, placement (taps), exceptions, constrained and sdc:
 27,252 timed endpoints, 15 exceptions on 80 endpoints.
+
+The first detailed-route pass ended with about as many violations as
+route-04's, mostly on M2:
+
+.. code-block:: text
+
+   Viol/Layer     M1   M2   V2   M3   V3   M4   V4   M5   V5   M6
+   CutSpcTbl       0    0    0    0  305    0  353    0   37    0
+   EOL             0  637    0   78    0  175    0   27    0    5
+   Metal Spacing  69  253    0  490    0  602    0  239    0   33
+   Recheck         7 2227    0 1561    0  717    0  174    0   21
+   Short           0  597   22  274   14  439   50  283   10   79
+   eolKeepOut      0 4395    0  298    0  868    0  159    0   15
 
 The logic sits in the strip between the two macro rows and the west and
 east ends, so its own density is well above the block's 56%. In 10 um bins

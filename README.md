@@ -99,8 +99,8 @@ that plants a fault and passes only if the check then fails.
   first pass took 74 minutes on 6 threads and left 15,401 violations, most
   of them M2 end-of-line keep-out and rechecks; the second pass was at 40%
   after 36 minutes when it was stopped. Run route-05 (clock tree without
-  insertion delay) was in its first detailed-route pass, on 12 threads, at
-  this commit. Its global-route database is the starting point of the next
+  insertion delay) ended its first pass after 40 minutes on 12 threads with
+  15,552 violations and was in its second pass when the session ended. Its global-route database is the starting point of the next
   run. Until a GDS exists, the full `signoff run` in both modes, extracted
   timing, IR drop, power, DRC, LVS, `make signoff` and `make handoff` have
   not been run, and signoff/pending holds only the own clock tree check.
@@ -115,9 +115,9 @@ that plants a fault and passes only if the check then fails.
   report would justify after the freeze.
 - The netlist has 31,943 cells against the plan's 46,000 at the largest
   `CONTEXTS`. Nothing was added to reach the planned size.
-- `make ci` took 31 minutes (run ci-04, with two detailed routes on the
-  machine) against the 20 aimed at; the flow through global placement is
-  most of it.
+- `make ci` took 31 minutes (runs ci-04 and ci-05, with detailed routes on
+  the machine) against the 20 aimed at; the flow through global placement
+  is most of it.
 
 ## Known weaknesses
 
