@@ -17,17 +17,17 @@ channels between them; the event FIFO macro in the north-east corner;
 coloured cells by unit where the netlist keeps the unit's name, logic in
 yellow.
 
-**Status: not signed off.** The RTL, the testbench, the constraints and the flow
-through global routing are complete at full size and pass CI. Global route
-meets setup at SS with no overflow. Detailed routing has not finished in any
-run yet, so there is no GDS, and the full `signoff run`, extracted timing,
-IR drop, power, DRC, LVS and the hand-off views have not been made (see
-Open items).
+**Status: not signed off.** The RTL, the testbench, the constraints and the
+flow through global routing are complete at full size and pass CI. Global
+route meets setup at SS with no overflow. Detailed routing has not finished
+in any run yet, so there is no GDS, and the full `signoff run`, extracted
+timing, IR drop, power, DRC, LVS and the hand-off views have not been made
+(see Open items).
 
-**RTL freeze:** the RTL is frozen at commit 80d17a6, the last commit that changes rtl/ (pending flags set by a FIFO
-reset, FIFO reset handshake). A later RTL change
-needs a reason from a report, a review or a failing test, and is recorded in
-runs/.
+**RTL freeze:** the RTL is frozen at commit 80d17a6, the last commit that
+changes rtl/ (pending flags set by a FIFO reset, FIFO reset handshake). A
+later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in runs/.
 
 ## Targets and measured results
 
@@ -100,8 +100,9 @@ that plants a fault and passes only if the check then fails.
   of them M2 end-of-line keep-out and rechecks; the second pass was at 40%
   after 36 minutes when it was stopped. Run route-05 (clock tree without
   insertion delay) ended its first pass after 40 minutes on 12 threads with
-  15,552 violations and was in its second pass when the session ended. Its global-route database is the starting point of the next
-  run. Until a GDS exists, the full `signoff run` in both modes, extracted
+  15,552 violations and was in its second pass at this landing, which ends
+  the run. Its global-route database is the starting point of the next run.
+  Until a GDS exists, the full `signoff run` in both modes, extracted
   timing, IR drop, power, DRC, LVS, `make signoff` and `make handoff` have
   not been run, and signoff/pending holds only the own clock tree check.
 - The clock tree misses its insertion delay and skew limits (signoff/pending,
