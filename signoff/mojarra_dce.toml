@@ -44,9 +44,9 @@ reason = "a DLLx1 lock-up latch holds scan data for half a cycle where a chain p
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_event_fifo.write_gray", "u_event_fifo.read_gray", "u_event_fifo.write_pointer[6]", "u_event_fifo.read_pointer[6]",
-        "u_event_fifo.write_reset_q", "u_event_fifo.read_request_q", "u_event_fifo.read_reset_q"]
+        "u_event_fifo.write_reset", "u_event_fifo.read_request_q", "u_event_fifo.read_reset_q"]
 gated_by = ["u_core_reset_sync.reset_n_out", "u_event_fifo.u_mgmt_reset_sync.reset_n_out"]
-reason = "Gray-coded FIFO pointers and the FIFO reset handshake, each synchronizer cleared by its receiving domain's own reset; synthesis merges the Gray pointer's top bit with the binary pointer's, which is equal"
+reason = "Gray-coded FIFO pointers and the FIFO reset handshake, each synchronizer cleared by its receiving domain's own reset; synthesis merges the Gray pointer's top bit with the binary pointer's, which is equal, and names the write side's reset register write_reset after the port that it drives"
 
 # reset pins, asserted asynchronously and released through the reset synchronizer of their own domain
 [[crossing]]
