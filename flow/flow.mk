@@ -119,3 +119,18 @@ vt-selftest:
 	else \
 	  echo "vt-selftest: PASS the SLVT check failed on the planted excess"; \
 	fi
+
+# Timing ECO on the routed database, written as the eco variant's filled database, then the
+# flow's final report and GDS for that variant
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/mojarra_dce/eco
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 8
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	env ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(FLOW_CORES) ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" ECO_FAST_LIBS="$(FLOW_FF_LIBS)" \
+	  ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

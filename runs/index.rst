@@ -112,6 +112,15 @@ a macro path is an estimate too.
      - 0
      - 15,552 after pass 0
      - idle power 14.8% (estimate)
+   * - route-06
+     - 79a32e1 (flow), 161c818 (sign-off configuration)
+     - routed, GDS, full sign-off: FAIL (clocks, electrical, slack)
+     - +41.5 (sign-off)
+     - 0
+     - -0.4 (sign-off, FF)
+     - 0
+     - 0 (router and DRC deck)
+     - 55.8%, idle power 14.94%, IR drop 2.44%
 
 Records
 -------
@@ -144,3 +153,7 @@ Records
 - `ci-05 <ci-05.rst>`_: the landing check of commit 725925a; it passed.
 - `route-05 <route-05.rst>`_: the clock tree without insertion delay, idle
   power within its limit at the clock tree stage.
+- `route-06 <route-06.rst>`_: detailed route converged in 3.5 hours, the
+  GDS, the first full sign-off run (fail on clocks, electrical and slack),
+  the own checks and hand-off views on the routed database, and the first
+  timing ECO attempts.

@@ -1,14 +1,16 @@
 include = "signoff/mojarra_dce.limits.toml"
 design = "design.json"
 
-# flow work folder of the routed block; make signoff builds it in build/flow_full
+# flow work folder of the routed block, and the variant judged: make signoff builds the flow in
+# build/flow_full as the variant base; the timing ECO (make eco) writes the variant eco
 [vars]
 flow_work = "build/flow_full"
+variant = "base"
 
 [files]
 synth = "$flow_work/results/asap7/mojarra_dce/base/1_2_yosys.v"
-odb = "$flow_work/results/asap7/mojarra_dce/base/6_final.odb"
-gds = "$flow_work/results/asap7/mojarra_dce/base/6_final.gds"
+odb = "$flow_work/results/asap7/mojarra_dce/$variant/6_final.odb"
+gds = "$flow_work/results/asap7/mojarra_dce/$variant/6_final.gds"
 
 # project models of the macros: plain overwrite, unknown read data after a deselected cycle
 [[macro]]

@@ -1,0 +1,127 @@
+# Mojarra-DCE timing ECO on the routed database
+#
+# Reads the routed and filled database of the base variant with the parasitics
+# that the flow's final report extracted from it, and repairs what setup and hold misses remain at SS and FF with
+# the extracted wires: fillers out, repair, legalisation of the new and resized
+# cells only, incremental global route, the touched nets' wires destroyed and
+# routed again, fillers back. The result is written as 6_1_fill.odb of the eco
+# variant, from which the flow's final report and GDS steps run.
+
+set in_results $::env(FLOW_RESULTS)
+set out_results $::env(ECO_RESULTS)
+set platform $::env(FLOW_PLATFORM)
+set threads $::env(ECO_THREADS)
+file mkdir $out_results
+
+# Both corners, each with its own parasitics
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach library $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $library }
+foreach library $::env(ECO_FAST_LIBS) { read_liberty -corner fast $library }
+read_db $in_results/5_route.odb
+# The flow's list of cells that repair may not use (scan flops, clock gates, DFFHQx4, the xp cells)
+foreach pattern $::env(ECO_DONT_USE) { set_dont_use [get_lib_cells $pattern] }
+set ::clock_tree_built 1
+read_sdc $::env(MOJARRA_FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# Parasitics of the routed wires, as the flow's final report extracted them
+# Extraction in this session would drop the router's patches from the wires that are kept
+# (the first ECO run then saw 588,718 markers in its routing pass), so it is read, not made.
+read_spef -corner slow $in_results/6_final.spef
+read_spef -corner fast $in_results/6_final.spef
+
+proc eco_report {label} {
+  foreach corner {slow fast} {
+    puts [format "eco: %s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
+eco_report before
+
+# Remember each instance's master, so that new and resized cells are known afterwards
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair slew, setup and hold with the routed wires held; the fillers go back afterwards with the same masters
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [lsearch -exact $fillers [$master getName]] < 0} {
+    lappend fillers [$master getName]
+  }
+}
+puts "eco: filler masters $fillers"
+remove_fillers
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+# A buffer between every input port and the logic it meets: timing repair can remove a port
+# buffer (scan_in[4] met its scan flop's SI pin directly in run route-06)
+foreach port [all_inputs -no_clocks] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net eq "NULL"} { continue }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {$bare} {
+    puts "eco: buffer on input port [get_full_name $port]"
+    insert_buffer -net [get_full_name $port] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_port_buffer_[regsub -all {[^A-Za-z0-9]} [get_full_name $port] _]
+  }
+}
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Legalise only the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# Destroy the wires of every net on a changed cell, and route them again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out_results/eco_congestion.rpt
+set_thread_count $threads
+detailed_route -output_drc $out_results/eco_route_drc.rpt -verbose 1
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# The result is timed by the flow's final report and by sign-off, on freshly extracted wires
+write_db $out_results/6_1_fill.odb
+file copy -force $in_results/5_route.sdc $out_results/6_1_fill.sdc
+file copy -force $in_results/5_route.sdc $out_results/5_route.sdc
+file copy -force $in_results/scan_chains.txt $out_results/scan_chains.txt
+puts "eco: wrote $out_results/6_1_fill.odb"
