@@ -85,8 +85,8 @@ The port buffer of ``scan_in[4]`` was removed by timing repair, which left
 the port on its chain's first scan flop. The clock findings come from the
 tree without insertion delay (run route-05): the ungated flops at the ports
 take their clock about 200 ps after the root, the gated input banks up to
-400 ps, so the port registers spread over 90 ps at SS against the 47 ps
-that sign-off allows; one gated leaf of the first input bank
+400 ps, so port registers lie up to 90 ps from their mean arrival at SS
+against the 47 ps that sign-off allows; one gated leaf of the first input bank
 (``clknet_2_3__leaf_u_ingress.g_input[0].input_clk``, a BUFx12 with 11
 loads spread along the west edge) has 116 ps of slew at TT.
 
@@ -129,3 +129,7 @@ slew buffer (on the 114-load net), 22 hold buffers and the port buffer of
   when it was stopped to land this run. No ECO database has been judged, so sign-off
   judges the routed database before it (variant ``base``), and
   ``make signoff`` does not run the ECO.
+
+The pending rows were checked against this database with ``signoff run
+--only slack,clocks,electrical -D flow_work=build/flow_f3``: every failing
+item is open under its row and no row is left without a failing item.

@@ -21,8 +21,8 @@ yellow.
 is written, and the full `signoff run` in both modes (`func`, `shift`) at
 SS, TT and FF has been made on it (run route-06): **SIGNOFF FAIL**, 25
 checks passed and three failed, each failing item listed in signoff/pending
-with its figure: `clocks` (port registers spread 90.2 ps at SS against
-47.2 ps; clock-pin slew 116.3 ps at TT against 60 ps), `electrical` (one
+with its figure: `clocks` (port registers up to 90.2 ps from their mean clock
+arrival at SS against 47.2 ps; clock-pin slew 116.3 ps at TT against 60 ps), `electrical` (one
 net up to 23 ps over the 320 ps slew limit; the port `scan_in[4]` without
 a buffer) and `slack` (one hold miss of 0.4 ps at FF). DRC, LVS, routing,
 IR drop, power, equivalence, gate-level simulation, crossings and the
@@ -104,9 +104,9 @@ that plants a fault and passes only if the check then fails.
 
 - Sign-off fails on three checks in run route-06, each item in
   signoff/pending with its figure:
-  - `clocks`: the port registers of core_clk spread over 90.2 ps at SS
-    (67.7 at TT, 60.0 at FF) around their mean arrival, against 47.2 ps
-    (5% of the period), and 25 clock pins have more than 60 ps of slew at
+  - `clocks`: the port registers of core_clk take their clock up to
+    90.2 ps at SS (67.7 at TT, 60.0 at FF) from their mean arrival,
+    against 47.2 ps (5% of the period), and 25 clock pins have more than 60 ps of slew at
     TT (worst 116.3 ps, one gated leaf of the first input bank). Both come
     from the clock tree without insertion delay: the ungated port flops
     take their clock about 200 ps after the root, the gated banks up to
