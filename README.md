@@ -39,18 +39,18 @@ and is recorded in runs/.
 |---|---|---|---|
 | core_clk | 943 ps at SS, 0.63 V, 100 C | setup slack +41.5 ps at SS, extracted, sign-off (macro paths are estimates: typical-only views) | route-06, flow 79a32e1 |
 | mgmt_clk | 3.2 ns | met at SS, TT and FF in sign-off | route-06, flow 79a32e1 |
-| cadence | one record per two cycles | 500 records per 1000 cycles | bench workload in ci-04, 120c2b8 |
-| latency | at most 8 cycles | 6 cycles at most (5 or 6) | bench workload in ci-04, 120c2b8 |
+| cadence | one record per two cycles | 500 records per 1000 cycles (sign-off goal) | full sign-off of route-06, 161c818 |
+| latency | at most 8 cycles | 6 cycles at most (5 or 6) | full sign-off of route-06, 161c818 |
 | memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | route-06, flow 79a32e1 |
 | utilization | 53% at the start | 53.2% at floorplan, 55.8% routed (sign-off) | route-06, flow 79a32e1 |
 | outline | twice as wide as tall | die 229.97 x 116.99 um (26,904 um2), core 225.88 x 112.59 um | route-06, flow 79a32e1 |
 | SLVT share | at most 25% of cells | 13.1% at synthesis, 5.7% routed (2,026 of 35,620) | route-06, flow 79a32e1 |
 | size | about 46,000 instances | 31,943 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 35,620 placed routed | route-06, flow 79a32e1 |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | signoff --only coverage, b7c7fd9 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff --only mutants, 78458ab |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | full sign-off of route-06, 161c818 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | full sign-off of route-06, 161c818 |
 | idle power | at most 15% of full load | 14.94% (1.209 of 8.094 mW standard-cell power at TT, routed SPEF, zero-delay activity) | route-06, flow 79a32e1 |
 | clock tree | insertion 400 ps, skew 100 ps at SS (specification) | core_clk 401.8 ps and 194.9 ps, mgmt_clk skew 166.4 ps: **miss**, in signoff/pending | route-06, flow 79a32e1 |
-| scan | 8 chains, full scan | 8 chains of 772 to 773 flops, 2 lock-up latches; shift simulation passes | ci-04, 120c2b8 |
+| scan | 8 chains, full scan | 8 chains of 772 to 773 flops, 2 lock-up latches; shift simulation passes on the routed netlist | route-06, flow 79a32e1 |
 | setup and hold, both modes, all corners | no violation | setup met everywhere; hold **-0.4 ps** at FF on one endpoint (rec_data[1] into the first input bank), in signoff/pending | route-06, flow 79a32e1 |
 | static IR drop | at most 3% per rail | 2.44% (17.1 mV), fed over the M9 pins; macro power as stated, so an estimate | route-06, flow 79a32e1 |
 | DRC, LVS | clean | 0 router markers; DRC deck clean on 56 of 276 windows; LVS by connectivity trace passes (the kit has no LVS deck) | route-06, flow 79a32e1 |
