@@ -50,7 +50,7 @@ and is recorded in runs/.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | full sign-off of route-06, 161c818 |
 | idle power | at most 15% of full load | 14.94% (1.209 of 8.094 mW standard-cell power at TT, routed SPEF, zero-delay activity) | route-06, flow 79a32e1 |
 | clock tree | insertion 400 ps, skew 100 ps at SS (specification) | core_clk 401.8 ps and 194.9 ps, mgmt_clk skew 166.4 ps: **miss**, in signoff/pending | route-06, flow 79a32e1 |
-| scan | 8 chains, full scan | 8 chains of 772 to 773 flops, 2 lock-up latches; shift simulation passes on the routed netlist | route-06, flow 79a32e1 |
+| scan | 8 chains, full scan | 8 chains of 773 to 774 flops (4 flops outside: the two reset synchronizers), 2 lock-up latches; shift simulation passes on the routed netlist | route-06, flow 79a32e1 |
 | setup and hold, both modes, all corners | no violation | setup met everywhere; hold **-0.4 ps** at FF on one endpoint (rec_data[1] into the first input bank), in signoff/pending | route-06, flow 79a32e1 |
 | static IR drop | at most 3% per rail | 2.44% (17.1 mV), fed over the M9 pins; macro power as stated, so an estimate | route-06, flow 79a32e1 |
 | DRC, LVS | clean | 0 router markers; DRC deck clean on 56 of 276 windows; LVS by connectivity trace passes (the kit has no LVS deck) | route-06, flow 79a32e1 |
