@@ -157,3 +157,5 @@ Records
   GDS, the first full sign-off run (fail on clocks, electrical and slack),
   the own checks and hand-off views on the routed database, and the first
   timing ECO attempts.
+- `ci-06 <ci-06.rst>`_: the landing check of commit 6510d41 with the routed
+  run's records, the ECO stage and the pending rows; it passed.

@@ -140,9 +140,9 @@ that plants a fault and passes only if the check then fails.
   database of route-06 with its SPEF; no consumer has read them yet.
 - The netlist has 31,943 cells against the plan's 46,000 at the largest
   `CONTEXTS`. Nothing was added to reach the planned size.
-- `make ci` took 31 minutes (runs ci-04 and ci-05, with detailed routes on
-  the machine) against the 20 aimed at; the flow through global placement
-  is most of it.
+- `make ci` took 27 to 31 minutes (runs ci-04 to ci-06; ci-04 and ci-05
+  with detailed routes on the machine) against the 20 aimed at; the flow
+  through global placement is most of it.
 
 ## Known weaknesses
 
