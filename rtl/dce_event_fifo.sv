@@ -72,6 +72,7 @@ module dce_event_fifo (
 
   // Storage
   dce_rf_2p64x64 u_ram (
+    .scan_en       (scan_en),
     .write_clk     (core_clk),
     .write_enable  (write_accept),
     .write_address (write_pointer[5:0]),

@@ -2,14 +2,27 @@
 
 module dce_sram_sp256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
   input  logic [63:0] write_data,
   output logic [63:0] read_data
 );
+  logic macro_clk;
+
+  // Gate the macro clock with its chip enable
+  // The clock pin (25 fF) would otherwise toggle in idle. A deselected macro
+  // then keeps its last read word, which the state array never selects.
+  dce_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

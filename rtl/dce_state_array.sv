@@ -160,6 +160,7 @@ module dce_state_array
 
     dce_sram_sp256x64 u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (chip_enable),
       .write_enable (write_slot_q),
       .address      (address),
