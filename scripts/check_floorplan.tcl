@@ -43,10 +43,10 @@ set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 
 # Utilization at floorplan: standard cells and macros over the core
-set target [flow_setting $root CORE_UTILIZATION]
+set target [flow_setting $root MOJARRA_UTILIZATION]
 set floorplan_odb $results/2_1_floorplan.odb
 set problems {}
-if {$target eq ""} { lappend problems "CORE_UTILIZATION is not set in flow/config.mk" }
+if {$target eq ""} { lappend problems "MOJARRA_UTILIZATION is not set in flow/config.mk" }
 if {![file exists $floorplan_odb]} {
   lappend problems "no floorplan database $floorplan_odb"
   set utilization 0

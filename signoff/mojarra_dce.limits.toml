@@ -71,3 +71,8 @@ min = 500
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 53% starting utilization, twice as wide as tall (229.97 x 116.99 um)
+[[goal]]
+figure = "die_area_um2"
+max = 26904
