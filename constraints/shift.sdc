@@ -24,6 +24,10 @@ if {![info exists ::handoff_views] || !$::handoff_views} {
 }
 set_load 5 [all_outputs]
 
+# Limit fan-out
+# Repair left select lines on one buffer with over 100 loads, whose slew went past the Liberty limit.
+set_max_fanout 32 [current_design]
+
 # Derate cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
