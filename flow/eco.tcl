@@ -1,11 +1,4 @@
 # Mojarra-DCE timing ECO on the routed database
-#
-# Reads the routed and filled database of the base variant with the parasitics
-# that the flow's final report extracted from it, and repairs what setup and hold misses remain at SS and FF with
-# the extracted wires: fillers out, repair, legalisation of the new and resized
-# cells only, incremental global route, the touched nets' wires destroyed and
-# routed again, fillers back. The result is written as 6_1_fill.odb of the eco
-# variant, from which the flow's final report and GDS steps run.
 
 set in_results $::env(FLOW_RESULTS)
 set out_results $::env(ECO_RESULTS)
@@ -26,11 +19,14 @@ read_sdc $::env(MOJARRA_FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Parasitics of the routed wires, as the flow's final report extracted them
-# Extraction in this session would drop the router's patches from the wires that are kept
-# (the first ECO run then saw 588,718 markers in its routing pass), so it is read, not made.
-read_spef -corner slow $in_results/6_final.spef
-read_spef -corner fast $in_results/6_final.spef
+# Read sign-off's own parasitics of each corner
+# The flow's extraction left hold at FF 3.3 ps better than sign-off's (run route-06), and
+# extraction in this session would drop the router's patches from the wires that are kept.
+foreach {corner file} [list slow $::env(ECO_SPEF_DIR)/SS.spef fast $::env(ECO_SPEF_DIR)/FF.spef] {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  read_spef -corner $corner $file
+  sta::set_path_divider /
+}
 
 proc eco_report {label} {
   foreach corner {slow fast} {
@@ -92,6 +88,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+eco_report after
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -114,7 +111,9 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out_results/eco_congestion.rpt
 set_thread_count $threads
-detailed_route -output_drc $out_results/eco_route_drc.rpt -verbose 1
+if {[dict size $touched]} {
+  detailed_route -output_drc $out_results/eco_route_drc.rpt -verbose 1
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose

@@ -120,17 +120,20 @@ vt-selftest:
 	  echo "vt-selftest: PASS the SLVT check failed on the planted excess"; \
 	fi
 
-# Timing ECO on the routed database, written as the eco variant's filled database, then the
-# flow's final report and GDS for that variant
+# Timing ECO on the routed database, timed with sign-off's own parasitics of the base variant,
+# written as the eco variant's filled database, then the flow's final report and GDS for it
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mojarra_dce/eco
+ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 8
+ECO_HOLD_MARGIN ?= 2
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=base \
+	  --out $(ECO_PARASITICS) -j 3
 	env ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(FLOW_CORES) ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" ECO_FAST_LIBS="$(FLOW_FF_LIBS)" \
-	  ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
