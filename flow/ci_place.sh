@@ -8,20 +8,12 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 mkdir -p "$logs"
 failed=0
 
-# Run one check in its own OpenROAD session
-run_check() {
+# Judge one check from its session's status and log
+report_check() {
   local check="$1"
+  local status="$2"
   local log="$logs/ci_${check//:/_}.log"
-  echo "ci-place: running $check"
-  if [ ! -f "$results/3_3_place_gp.odb" ]; then
-    echo "ci-place: FAIL $check: no placed database in $results"
-    failed=1
-    return
-  fi
-  if ! FLOW_CHECK="$check" FLOW_RESULTS="$results" \
-      timeout 900 openroad -no_init -no_splash -threads 8 -exit "$root/flow/ci_checks.tcl" >"$log" 2>&1; then
-    failed=1
-  fi
+  [ "$status" -eq 0 ] || failed=1
   grep "^ci-place:\|^Warning\|^Error" "$log" | grep -v ">>>\|<<<"
   if ! grep -q "^ci-place: \(PASS\|FAIL\)" "$log"; then
     echo "ci-place: FAIL $check: the check did not finish, see $log"
@@ -73,8 +65,27 @@ done
 export SLOW_LIB_FILES="$slow $macros"
 export FAST_LIB_FILES="$fast $macros"
 
-for check in ${FLOW_CI_CHECKS:-sdc:func sdc:shift layout}; do
-  run_check "$check"
+# Run the checks side by side, each in its own OpenROAD session on one thread
+checks=(${FLOW_CI_CHECKS:-sdc:func sdc:shift layout})
+declare -A sessions
+if [ ! -f "$results/3_3_place_gp.odb" ]; then
+  for check in "${checks[@]}"; do
+    echo "ci-place: FAIL $check: no placed database in $results"
+  done
+  failed=1
+  checks=()
+fi
+for check in "${checks[@]}"; do
+  echo "ci-place: running $check"
+  FLOW_CHECK="$check" FLOW_RESULTS="$results" \
+    timeout 900 openroad -no_init -no_splash -threads 1 -exit "$root/flow/ci_checks.tcl" >"$logs/ci_${check//:/_}.log" 2>&1 &
+  sessions[$check]=$!
+done
+
+# Report each check in order once its session ends
+for check in "${checks[@]}"; do
+  wait "${sessions[$check]}"
+  report_check "$check" $?
 done
 
 if [ "$failed" -ne 0 ]; then

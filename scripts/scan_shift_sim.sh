@@ -24,7 +24,7 @@ for argument in "$@"; do
 done
 chain_list="$(dirname "$database")/scan_chains.txt"
 work="build/scan_shift"
-[ "$mode" = "selftest" ] && work="build/scan_shift/selftest"
+[ "$mode" = "selftest" ] && work="build/scan_shift_selftest"
 
 # Check the tools and inputs
 for tool in openroad yosys iverilog vvp; do
