@@ -84,7 +84,9 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_BUFFER_REMOVAL = 1
 # Repair slew to 85% of the Liberty limit, so that extraction does not push long nets over it.
 export SLEW_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Repair setup to 45 ps at SS, the route-06 slack plus a little: copies of the input banks' gates
+# far from the west pins left rec_valid at 25 ps at global route without it.
+export SETUP_SLACK_MARGIN = 45
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/pre_global_route.tcl
