@@ -97,6 +97,8 @@ FLOW_SS_LIBS = $$(ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*
   $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
 FLOW_FF_LIBS = $$(ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib* \
   $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
+FLOW_TT_LIBS = $$(ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib* \
+  $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
 FLOW_HANDOFF = env HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/handoff.tcl
 
 .PHONY: handoff
@@ -104,6 +106,7 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_VIEW=layout $(FLOW_HANDOFF)
 	HANDOFF_VIEW=slow HANDOFF_MODE=func HANDOFF_LIBS="$(FLOW_SS_LIBS)" $(FLOW_HANDOFF)
+	HANDOFF_VIEW=typical HANDOFF_MODE=func HANDOFF_LIBS="$(FLOW_TT_LIBS)" $(FLOW_HANDOFF)
 	HANDOFF_VIEW=fast HANDOFF_MODE=func HANDOFF_LIBS="$(FLOW_FF_LIBS)" $(FLOW_HANDOFF)
 	HANDOFF_VIEW=sdc HANDOFF_MODE=func HANDOFF_LIBS="$(FLOW_SS_LIBS)" $(FLOW_HANDOFF)
 	HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_LIBS="$(FLOW_SS_LIBS)" $(FLOW_HANDOFF)

@@ -38,6 +38,15 @@ set ::handoff_views 1
 read_sdc $::env(MOJARRA_ROOT)/constraints/$::env(HANDOFF_MODE).sdc
 set_clock_latency -source 0 [all_clocks]
 
+# Leave the outside load to the top
+# The model lists each output's own net as the pin's capacitance, and a top timer adds its
+# load to that, so the constraints' 5 fF would be counted twice. The wires are read again
+# after the change, since a load set after the parasitics is timed wrongly until then.
+if {$view ne "sdc"} {
+  set_load 0 [all_outputs]
+  read_spef $results/6_final.spef
+}
+
 if {$view eq "sdc"} {
   write_sdc -no_timestamp $out/mojarra_dce_$::env(HANDOFF_MODE).sdc
   puts "handoff: wrote mojarra_dce_$::env(HANDOFF_MODE).sdc"
