@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 CONFIG := signoff/mojarra_dce.toml
-JOBS ?= 8
+JOBS ?= 12
 
 .PHONY: all ci bench lock signoff layout-picture four-state four-state-selftest scan-shift scan-shift-selftest \
   reset-probe reset-probe-selftest idle-power idle-power-selftest clock-tree clock-tree-selftest
@@ -22,6 +22,7 @@ lock:
 	signoff lock
 
 include flow/flow.mk
+include flow/views.mk
 
 # Redraw the layout picture from the placed database
 LAYOUT_ODB ?= build/flow/results/asap7/mojarra_dce/base/3_3_place_gp.odb
@@ -53,8 +54,10 @@ reset-probe-selftest:
 
 # Idle against full-load standard-cell power, from gate-level runs of the bench
 FULL_WORK ?= build/flow_full
-POWER_ODB ?= $(FULL_WORK)/results/asap7/mojarra_dce/base/6_final.odb
-POWER_SPEF ?= $(FULL_WORK)/results/asap7/mojarra_dce/base/6_final.spef
+FINAL_VARIANT ?= eco
+FINAL_RESULTS = $(FULL_WORK)/results/asap7/mojarra_dce/$(FINAL_VARIANT)
+POWER_ODB ?= $(FINAL_RESULTS)/6_final.odb
+POWER_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 idle-power:
 	bash scripts/idle_power.sh $(POWER_ODB) $(POWER_SPEF)
 
@@ -70,13 +73,16 @@ clock-tree:
 clock-tree-selftest:
 	bash scripts/clock_tree_report.sh --selftest $(CLOCK_ODB)
 
-# Route to GDS, run the full sign-off and the project's own checks
-# Every step runs, so that one miss does not hide the others; the target fails if any failed.
+# Route to GDS, repair the last misses by ECO, write the views, and run the full sign-off and
+# the project's own checks on the ECO's database
+# Every step after the ECO runs, so that one miss does not hide the others; the target fails if any failed.
 signoff:
 	$(MAKE) final FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
-	$(MAKE) handoff FLOW_WORK=$(FULL_WORK)
+	$(MAKE) eco FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
+	$(MAKE) handoff FLOW_WORK=$(FULL_WORK) FLOW_VARIANT=$(FINAL_VARIANT)
 	status=0; \
-	signoff run $(CONFIG) -D flow_work=$(FULL_WORK) --out build/signoff/full -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) -D flow_work=$(FULL_WORK) -D variant=$(FINAL_VARIANT) --out build/signoff/full -j $(JOBS) || status=1; \
+	$(MAKE) view-check VIEW_HANDOFF_DIR=$(FULL_WORK)/handoff VIEW_RESULTS=$(FINAL_RESULTS) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(POWER_ODB) || status=1; \
 	$(MAKE) reset-probe || status=1; \

@@ -10,6 +10,12 @@ detailed_placement
 read_sdc $::env(MOJARRA_FUNC_SDC)
 estimate_parasitics -placement
 
+# Repair the scan enable's nets to the clock gates that moved with their banks
+# Case analysis makes scan_en a constant, which repair leaves alone, so it is lifted for this repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair setup and hold on the built tree
 repair_timing_helper
 detailed_placement

@@ -2,10 +2,10 @@ include = "signoff/mojarra_dce.limits.toml"
 design = "design.json"
 
 # flow work folder of the routed block, and the variant judged: make signoff builds the flow in
-# build/flow_full as the variant base; the timing ECO (make eco) writes the variant eco
+# build/flow_full as the variant base, and the timing ECO (make eco) writes the variant eco from it
 [vars]
 flow_work = "build/flow_full"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$flow_work/results/asap7/mojarra_dce/base/1_2_yosys.v"
