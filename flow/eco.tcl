@@ -74,11 +74,13 @@ foreach port [all_inputs -no_clocks] {
     insert_buffer -net [get_full_name $port] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_port_buffer_[regsub -all {[^A-Za-z0-9]} [get_full_name $port] _]
   }
 }
-# Repair the scan enable's nets too
+# Repair the scan enable's nets too, to 70% of the slew limit
 # Case analysis holds scan_en at 0 here, and repair leaves a constant net alone, while the
 # clock gates that moved with their banks after the placement stage's repair took its slew over the limit.
+# New nets are timed with estimated wires until they are routed; in run route-07 two of them
+# came out at 0.40 ns against the 0.32 ns that their estimate met.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
