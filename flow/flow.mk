@@ -75,10 +75,11 @@ final: route
 ci-place: place
 	$(FLOW_ROOT)/flow/ci_place.sh $(FLOW_RESULTS) $(FLOW_LOGS)
 
-# Worst setup paths at SS by register group, on the placed database or FLOW_STAGE_ODB
+# Worst setup paths at SS by register group, on the placed database or FLOW_STAGE_ODB (with FLOW_STAGE_SPEF)
 FLOW_STAGE_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_STAGE_SPEF ?=
 timing-report:
-	SLOW_LIB_FILES="$$(ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
+	FLOW_SPEF=$(FLOW_STAGE_SPEF) SLOW_LIB_FILES="$$(ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
 	  $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)" \
 	  FLOW_ODB=$(FLOW_STAGE_ODB) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_stages.tcl
 

@@ -10,7 +10,13 @@ read_db $odb
 source $::env(FLOW_PLATFORM)/setRC.tcl
 if {[regexp {^[4-6]_} [file tail $odb]]} { set ::clock_tree_built 1 }
 read_sdc $::env(MOJARRA_ROOT)/constraints/func.sdc
-estimate_parasitics -placement
+
+# Read the routed wires where a SPEF is given, else estimate them from placement
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+  read_spef $::env(FLOW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Return a register group: the instance name without bit index and cell suffix
 proc register_group {pin} {
