@@ -121,6 +121,15 @@ a macro path is an estimate too.
      - 0
      - 0 (router and DRC deck)
      - 55.8%, idle power 14.94%, IR drop 2.44%
+   * - route-07
+     - bae5bcc to 6a1588c
+     - routed in 50 min, ECO, GDS, full sign-off of the ECO's database
+     - +64.4 (sign-off)
+     - 0
+     - +2.5 (sign-off, FF)
+     - 0
+     - 0 (router and DRC deck)
+     - 56.3%, idle power 13.26% (global route), IR drop 1.36%
 
 Records
 -------
@@ -159,3 +168,19 @@ Records
   timing ECO attempts.
 - `ci-06 <ci-06.rst>`_: the landing check of commit 6510d41 with the routed
   run's records, the ECO stage and the pending rows; it passed.
+- `rtl-01 <rtl-01.rst>`_: the macro clocks gated with their enables after
+  the freeze, for idle power.
+- `clock-01 <clock-01.rst>`_: both clock trees built to one depth behind
+  the gates, with the attempts that led there.
+- `routing-01 <routing-01.rst>`_: detailed routing from 3.5 hours to 50
+  minutes by spreading the placement.
+- `electrical-01 <electrical-01.rst>`_: the 114-load net and the lost port
+  buffer.
+- `hold-01 <hold-01.rst>`_: why the flow read 3.3 ps more hold at FF than
+  sign-off.
+- `eco-01 <eco-01.rst>`_: the timing ECO as a scripted stage of
+  ``make signoff``.
+- `route-07 <route-07.rst>`_: the run with all of the above, its ECO and
+  its sign-off.
+- `ci-07 <ci-07.rst>`_ and `ci-08 <ci-08.rst>`_: the landing checks with
+  the parallel CI steps.
