@@ -182,5 +182,5 @@ Records
   ``make signoff``.
 - `route-07 <route-07.rst>`_: the run with all of the above, its ECO and
   its sign-off.
-- `ci-07 <ci-07.rst>`_ and `ci-08 <ci-08.rst>`_: the landing checks with
-  the parallel CI steps.
+- `ci-07 <ci-07.rst>`_, `ci-08 <ci-08.rst>`_ and `ci-09 <ci-09.rst>`_: the
+  landing checks with the parallel CI steps.

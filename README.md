@@ -131,9 +131,11 @@ that plants a fault and passes only if the check then fails.
 - The hand-off views are not yet committed, and the configuration has no
   `[[rebuilt]]` entry, so sign-off does not compare them with a rebuild.
   doc/integration.rst still gives the figures of run route-06's views.
-- `make ci` took 1,348 and 1,559 s on clean clones (ci-07, ci-08) with
-  route-07's jobs running beside it, against the 20 minutes aimed at. The
-  placement stage became slower with the fan-out limit (ci-07).
+- `make ci` took 1,253 s on a clean clone with the machine to itself
+  (ci-09; 1,348 and 1,559 s in ci-07 and ci-08 with route-07's jobs beside
+  it), against the 20 minutes aimed at. The flow through global placement
+  (1,147 s) is the critical path; its placement stage became slower with
+  the fan-out limit (ci-07).
 - The netlist has 31,957 cells against the plan's 46,000 at the largest
   `CONTEXTS`. Nothing was added to reach the planned size.
 
