@@ -75,13 +75,14 @@ clock-tree-selftest:
 
 # Route to GDS, repair the last misses by ECO, write the views, and run the full sign-off and
 # the project's own checks on the ECO's database
+# Sign-off writes its figures to runs/signoff.csv, and the flow times each corner and mode alone first (final-timing).
 # Every step after the ECO runs, so that one miss does not hide the others; the target fails if any failed.
 signoff:
 	$(MAKE) final FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
 	$(MAKE) eco FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
 	$(MAKE) handoff FLOW_WORK=$(FULL_WORK) FLOW_VARIANT=$(FINAL_VARIANT)
 	status=0; \
-	signoff run $(CONFIG) -D flow_work=$(FULL_WORK) -D variant=$(FINAL_VARIANT) --out build/signoff/full -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) -D flow_work=$(FULL_WORK) -D variant=$(FINAL_VARIANT) --out build/signoff/full -j $(JOBS) --record || status=1; \
 	$(MAKE) view-check VIEW_HANDOFF_DIR=$(FULL_WORK)/handoff VIEW_RESULTS=$(FINAL_RESULTS) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(POWER_ODB) || status=1; \

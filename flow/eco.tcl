@@ -14,19 +14,21 @@ foreach library $::env(ECO_FAST_LIBS) { read_liberty -corner fast $library }
 read_db $in_results/5_route.odb
 # The flow's list of cells that repair may not use (scan flops, clock gates, DFFHQx4, the xp cells)
 foreach pattern $::env(ECO_DONT_USE) { set_dont_use [get_lib_cells $pattern] }
-set ::clock_tree_built 1
-read_sdc $::env(MOJARRA_FUNC_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-
-# Read sign-off's own parasitics of each corner
+# Read sign-off's own parasitics of each corner, before the constraints
 # The flow's extraction left hold at FF 3.3 ps better than sign-off's (run route-06), and
 # extraction in this session would drop the router's patches from the wires that are kept.
+# The port budgets' reference register is chosen from the clock arrivals when the constraints
+# are read: read before the wires, it was chosen on estimated clock nets, and this session read
+# setup at SS 7.4 ps better than sign-off in run route-07 (record hold-01).
 foreach {corner file} [list slow $::env(ECO_SPEF_DIR)/SS.spef fast $::env(ECO_SPEF_DIR)/FF.spef] {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
   read_spef -corner $corner $file
   sta::set_path_divider /
 }
+set ::clock_tree_built 1
+read_sdc $::env(MOJARRA_FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
 
 proc eco_report {label} {
   foreach corner {slow fast} {

@@ -141,3 +141,28 @@ eco:
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(MAKE) final-timing FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco
+
+# The flow's last timing: each corner and mode in a session of its own, on sign-off's own
+# extraction of the same database, as sign-off times it
+FINAL_TIMING = $(FLOW_WORK)/final_timing
+FINAL_TIMING_RUN = env MOJARRA_ROOT=$(FLOW_ROOT) FLOW_PLATFORM=$(FLOW_PLATFORM) FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
+  openroad -no_init -no_splash -threads 2 -exit $(FLOW_ROOT)/flow/final_timing.tcl
+.PHONY: final-timing
+final-timing:
+	rm -rf $(FINAL_TIMING); mkdir -p $(FINAL_TIMING)
+	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=$(FLOW_VARIANT) \
+	  --out $(FINAL_TIMING)/extraction -j 3
+	status=0; pids=; \
+	for mode in func shift; do \
+	  FINAL_CORNER=SS FINAL_MODE=$$mode FINAL_LIBS="$(FLOW_SS_LIBS)" FINAL_SPEF=$(FINAL_TIMING)/extraction/parasitics/SS.spef \
+	    FINAL_OUT=$(FINAL_TIMING)/$${mode}_SS.txt $(FINAL_TIMING_RUN) > $(FINAL_TIMING)/$${mode}_SS.log 2>&1 & pids="$$pids $$!"; \
+	  FINAL_CORNER=TT FINAL_MODE=$$mode FINAL_LIBS="$(FLOW_TT_LIBS)" FINAL_SPEF=$(FINAL_TIMING)/extraction/parasitics/TT.spef \
+	    FINAL_OUT=$(FINAL_TIMING)/$${mode}_TT.txt $(FINAL_TIMING_RUN) > $(FINAL_TIMING)/$${mode}_TT.log 2>&1 & pids="$$pids $$!"; \
+	  FINAL_CORNER=FF FINAL_MODE=$$mode FINAL_LIBS="$(FLOW_FF_LIBS)" FINAL_SPEF=$(FINAL_TIMING)/extraction/parasitics/FF.spef \
+	    FINAL_OUT=$(FINAL_TIMING)/$${mode}_FF.txt $(FINAL_TIMING_RUN) > $(FINAL_TIMING)/$${mode}_FF.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(FINAL_TIMING)/*.txt; \
+	test $$(ls $(FINAL_TIMING)/*.txt | wc -l) -eq 6 || status=1; \
+	exit $$status
