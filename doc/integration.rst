@@ -16,8 +16,12 @@ run route-06 and will be refreshed from a later run.
 Hand-off views
 --------------
 
-``make handoff`` writes these files from the routed database. The timing
-models cover the functional mode only.
+``make handoff`` writes these files from the routed database, each timing
+model in an OpenROAD session with only its own corner loaded. The timing
+models cover the functional mode only. The abstract, the three timing
+models and the scan chain list are also committed under ``views/``, whose
+README names the run that wrote them; sign-off compares each with the one
+that ``make signoff`` builds again.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +30,12 @@ models cover the functional mode only.
    * - file
      - contents
    * - ``mojarra_dce.lef``
-     - abstract: outline, pins, supply pins, obstructions
-   * - ``mojarra_dce_slow.lib``, ``mojarra_dce_fast.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - abstract: outline, pins, M9 supply pins, obstructions on M1 to M7
+       and on the block's own M8 straps
+   * - ``mojarra_dce_slow.lib``, ``mojarra_dce_typical.lib``,
+       ``mojarra_dce_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C)
    * - ``mojarra_dce.v``
      - gate-level netlist without filler, tap and decap cells
    * - ``mojarra_dce.spef``
@@ -40,7 +47,7 @@ models cover the functional mode only.
    * - ``mojarra_dce_scan_chains.txt``
      - scan chain list, one line per element in shift order
 
-``make view-check`` reads the abstract, both timing models and the netlist
+``make view-check`` reads the abstract, the SS and FF timing models and the netlist
 in a fresh OpenROAD session, holds every pin to the pin plan, and times
 every arc of the models again on the routed database. The results are in
 `Timing models`_.
@@ -197,14 +204,16 @@ and to the macros.
      - x = 8.052 + 21.6 k um (k = 0 to 10), y = 2.151 to 114.759 um
      - route-06
 
-Feed every strap of both nets. Lay your own M9 straps exactly over them,
-or strap on the Pad layer above them and drop V9 vias onto them. The abstract
-obstructs M9 over the whole outline, so no other M9 wire of yours may cross
-the block. The straps stop short of the north and south edges, so a strap
-of yours that runs in from outside crosses a band of that obstruction. No
-tool has yet been run to see whether it accepts that. If your M9 grid is
-uniform, place the copies so that their x origins differ by a multiple of
-the strap pitch, and swap VDD and VSS over any copy in MY or R180.
+Feed every strap of both nets. Lay your own M9 straps exactly over them and
+run them on past the north and south edges, or strap on the Pad layer above
+them and drop V9 vias onto them. The abstract leaves M9 free apart from the
+supply pins, and obstructs M8 only on the block's 11 horizontal M8 straps
+(1.6 um wide, a VDD and a VSS strap 0.4 um apart every 21.6 um), so your M8 and M9 wires
+may cross the block between them. Signals inside the block use M2 to M7
+only. No top-level tool has yet been run on the abstract to see how it
+treats a strap of yours over a supply pin. If your M9 grid is uniform,
+place the copies so that their x origins differ by a multiple of the strap
+pitch, and swap VDD and VSS over any copy in MY or R180.
 
 The sign-off power and IR check of the block gave this static drop:
 
@@ -658,9 +667,10 @@ from it.
 Keep-outs
 ---------
 
-The abstract obstructs every layer from M1 to M9 over the whole outline, so
-your placer and router keep out of the block entirely, apart from your M9
-or Pad connections to the supply pins. The block's rows stop short of its
+The abstract obstructs every layer from M1 to M7 over the whole outline, so
+your placer and your routing on those layers keep out of the block. M8 is
+obstructed only on the block's own M8 straps, and M9 only by the supply
+pins (see `Power`_). The block's rows stop short of its
 outline (see `Outline and orientation`_). No halo between copies, or
 between a copy and your cells, has been derived or checked. Leave room
 along each edge with pins for your wires to reach them at the pin pitches

@@ -84,16 +84,93 @@ The ECO's view after repair against sign-off of the repaired database:
      - +64.2 ps
      - 7.4 ps
 
-At FF the two now agree within 0.3 ps. At SS they do not: the worst setup
+At FF the two agreed within 0.3 ps; at SS they did not. The worst setup
 path at SS is ``rec_valid`` into a copy of the first input bank's gate,
-which the flow's own report with the SS corner alone reads at +64.0 ps,
-like sign-off, and the two-corner session at +71.6 ps. The cause is the
-same reference register, now near the FF mean and 7 ps from the SS mean.
-Balancing the tree narrowed the gap but cannot close it, since the
-register nearest the mean at one corner is never exactly at the mean of
-another. To agree within 1 ps at each corner, the ECO must time each
-corner in a session of its own, as sign-off does: repair hold with the FF
-corner alone and check setup with the SS corner alone. That is not yet
-done. Until then a path that the ECO reads at up to about 7 ps of setup
-slack at SS can fail at sign-off; route-07 has +64.2 ps, from the flow's
-45 ps repair margin.
+read at +71.6 ps by the ECO session and +64.2 ps by sign-off, through a
+different reference register of the input delay.
+
+Second cause: order of reading (commit 80cce0c)
+-----------------------------------------------
+
+The first reading of this record put the SS gap on the two loaded corners.
+A session with the SS corner alone, on sign-off's own SPEF of route-07's
+ECO database, still read +58.1 ps where sign-off reads +64.2 ps, with
+``u_server_table.g_parents[11].entry[3][0]`` (323.4 ps) as the reference
+register against sign-off's ``u_server_table.g_parents[2].entry[1][18]``
+(317.2 ps). The reference register is chosen from the clock arrivals when
+the constraints are read. Sign-off reads the SPEF before the constraints;
+the ECO and that session read the constraints first, so the register was
+chosen on estimated clock wires. With the SPEF read first, the same session
+equals sign-off.
+
+A second difference was in shift mode only: with ``scan_en`` held at 1,
+OpenSTA passes no clock edge through the clock gates whose GCLK arcs carry
+the condition ``(ENA) + (!ENA * SE)``, so the registers and macros behind
+them went untimed (hold at FF read +10.3 ps against sign-off's +2.5 ps, on
+a macro input). Read with that condition lifted, they are timed.
+
+Fix
+~~~
+
+- ``flow/eco.tcl`` reads sign-off's SPEF of each corner before the
+  constraints.
+- ``make eco`` ends with ``make final-timing``: sign-off's extraction of the
+  ECO's database, then one OpenROAD session for each corner and mode with
+  only that corner loaded, the SPEF read before the constraints, and the
+  clock gates' GCLK conditions lifted in a copy of the sequential Liberty
+  made in the run's folder (``flow/final_timing.tcl``). This is the flow's
+  last timing.
+
+After, on route-07's ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final-timing FLOW_WORK=build/flow_g3 FLOW_VARIANT=eco`` against
+sign-off's figures of the same database (worst slack, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - final-timing setup
+     - sign-off setup
+     - final-timing hold
+     - sign-off hold
+   * - func SS
+     - +64.2
+     - +64.2
+     - +16.9
+     - +16.9
+   * - func TT
+     - +165.1
+     - +165.1
+     - +7.8
+     - +7.8
+   * - func FF
+     - +221.3
+     - +221.3
+     - +2.5
+     - +2.5
+   * - shift SS
+     - +767.8
+     - +767.8
+     - +16.9
+     - +16.9
+   * - shift TT
+     - +822.3
+     - +822.3
+     - +7.8
+     - +7.8
+   * - shift FF
+     - +851.6
+     - +851.6
+     - +2.5
+     - +2.5
+
+Every figure agrees to the 0.1 ps printed. The ECO's repair session keeps
+both corners loaded, so that hold buffers are judged against setup at SS;
+with the SPEF read first, a session of that kind on the same database read
+setup +63.0 ps at SS (1.2 ps below sign-off, on the safe side), +221.1 ps
+at FF, and hold +16.9 ps at SS and +2.5 ps at FF. The ECO's hold margin
+stays at 2 ps and its setup margin at 5 ps, above that 1.2 ps. The
+clean-checkout run of the new commit is recorded in the run that follows
+this record.

@@ -24,7 +24,7 @@ proc failure {text} {
 # Read the block's Liberty file line by line
 # Returns {cell name, templates, pins}; pins maps a pin name to its direction
 # and its timing groups. A line that fits none of the forms below, a group
-# that the check does not know, or an unbalanced brace stops the check.
+# that the check does not know, or an unbalanced brace stops the check; a comment must fill its line.
 proc read_block_liberty {path} {
   set in [open $path]
   set lines [split [read $in] "\n"]
@@ -40,6 +40,8 @@ proc read_block_liberty {path} {
     incr number
     set text [string trim $line]
     if {$text eq ""} continue
+    # Skip a comment that fills its line, such as the generator's header
+    if {[regexp {^/\*.*\*/$} $text]} continue
 
     # Close a group
     if {$text eq "\}"} {
