@@ -8,13 +8,19 @@ source $::env(FLOW_PLATFORM)/liberty_suppressions.tcl
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
 read_db $odb
 source $::env(FLOW_PLATFORM)/setRC.tcl
-if {[regexp {^[4-6]_} [file tail $odb]]} { set ::clock_tree_built 1 }
-read_sdc $::env(MOJARRA_ROOT)/constraints/func.sdc
 
 # Read the routed wires where a SPEF is given, else estimate them from placement
+# Routed wires come before the constraints, which choose the port budgets' reference register
+# from the clock arrivals as they are read (record hold-01). Estimated wires come after them,
+# since the estimate needs the clocks to know the clock nets.
+if {[regexp {^[4-6]_} [file tail $odb]]} { set ::clock_tree_built 1 }
 if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(FLOW_SPEF)] 1]
   read_spef $::env(FLOW_SPEF)
+  sta::set_path_divider /
+  read_sdc $::env(MOJARRA_ROOT)/constraints/func.sdc
 } else {
+  read_sdc $::env(MOJARRA_ROOT)/constraints/func.sdc
   estimate_parasitics -placement
 }
 
