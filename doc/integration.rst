@@ -9,9 +9,10 @@ east edge and hands events to management on its north edge. The ports
 and their behaviour are specified in Mojarra-DCE interface, and the memories
 behind them are listed in Mojarra-DCE specification, section Memory map.
 
-The block is not signed off, and its open items are kept with the
-repository's results. Every figure below comes from the routed database of
-run route-06 and will be refreshed from a later run.
+Every figure below comes from the ECO's routed database of run route-08,
+the ``make signoff`` of a clean checkout (commit 80cce0c), and its views,
+unless the row names another run. The repository's README gives the
+block's sign-off verdict and what is still open.
 
 Hand-off views
 --------------
@@ -64,18 +65,18 @@ Outline and orientation
      - run
    * - outline (die)
      - 229.973 x 116.987 um
-     - route-06
+     - route-08
    * - standard-cell rows (core)
      - (2.052, 2.160) to (227.934, 114.750) um
-     - route-06
+     - route-08
    * - signal pin grid
      - every pin centred at 0.012 + 0.048 k um from the block's origin, in
        y on the west and east edges (M4) and in x on the north and south
        edges (M5)
-     - route-06
+     - route-08
    * - signal pin shape
      - 0.024 um wide, reaching 0.192 um into the block from the outline
-     - route-06
+     - route-08
 
 The west and east pins are on M4, which runs horizontally, and the north
 and south pins are on M5, which runs vertically, so every pin is reached by
@@ -83,7 +84,7 @@ a wire that leaves the edge at a right angle. The M9 supply pins run
 vertically, like M9. Only the orientations that keep this are allowed. The
 origins in the table keep every pin on your tracks if your M4 and M5 tracks
 lie at 0.012 um plus multiples of 0.048 um, as the block's own do, and they
-follow from the outline and pin grid of run route-06.
+follow from the outline and pin grid of run route-08.
 
 .. list-table::
    :header-rows: 1
@@ -146,32 +147,32 @@ south edges. Bus bits go in rising order.
      - y = 3.420 to 113.580 um
      - ``rec_valid``, ``rec_kind[1:0]``, ``rec_second``, ``rec_ready``,
        ``rec_data[127:0]``, ``core_rst_n``
-     - route-06
+     - route-08
    * - east
      - M4
      - 99
      - y = 3.420 to 82.572 um
      - ``act_valid``, ``act_kind[1:0]``, ``act_data[95:0]``
-     - route-06
+     - route-08
    * - north
      - M5
      - 68
      - x = 190.236 to 226.716 um
      - ``evt_valid``, ``evt_ready``, ``evt_data[63:0]``, ``mgmt_clk``,
        ``mgmt_rst_n``
-     - route-06
+     - route-08
    * - south
      - M5
      - 1
      - x = 96.492 um
      - ``core_clk``, in the pin channel between state slices 2 and 3
-     - route-06
+     - route-08
    * - south
      - M5
      - 17
      - x = 171.612 to 223.356 um
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - route-06
+     - route-08
 
 The east pins stop below the event FIFO macro in the north-east corner.
 ``act_data[95:88]`` and ``act_kind[1]`` are always 0, and ``scan_en`` is held
@@ -197,12 +198,12 @@ and to the macros.
      - 11
      - 1.6 um
      - x = 6.052 + 21.6 k um (k = 0 to 10), y = 2.151 to 114.759 um
-     - route-06
+     - route-08
    * - VDD
      - 11
      - 1.6 um
      - x = 8.052 + 21.6 k um (k = 0 to 10), y = 2.151 to 114.759 um
-     - route-06
+     - route-08
 
 Feed every strap of both nets. Lay your own M9 straps exactly over them and
 run them on past the north and south edges, or strap on the Pad layer above
@@ -226,13 +227,14 @@ The sign-off power and IR check of the block gave this static drop:
      - place
      - run
    * - VDD
-     - 2.44% (17.1 mV)
-     - event FIFO macro, (223.744, 100.656) um
-     - route-06
+     - 1.36% (9.5 mV)
+     - clock branch buffer ``clkbranch_g46_0``, (139.644, 114.210) um, at
+       the north edge of the logic strip
+     - route-08
    * - VSS
-     - 1.97% (13.8 mV)
-     - event FIFO macro, (223.744, 100.656) um
-     - route-06
+     - 0.85% (5.9 mV)
+     - state macro of slice 8, (80.052, 93.504) um
+     - route-08
 
 It rests on these assumptions:
 
@@ -245,17 +247,16 @@ It rests on these assumptions:
      - run
    * - supply
      - 0.7 V, typical corner
-     - route-06
+     - route-08
    * - feed
      - every M9 strap held at the ideal supply along its whole length
-     - route-06
+     - route-08
    * - power
-     - 85.59 mW on the bench workload, routed parasitics
-     - route-06
+     - 77.86 mW on the bench workload at TT, routed parasitics
+     - route-08
    * - macro power (estimate)
-     - 77.96 mW of it in the 13 macros: about 6.0 mW in each state macro
-       and 5.8 mW in the FIFO macro
-     - route-06
+     - 70.10 mW of it in the 13 macros, from their typical-only views
+     - route-08
 
 The limit of 3% per rail is counted from the block's M9 pins. Your grid's
 drop from the supply to those pins adds to the block's own, so the budget of
@@ -287,39 +288,44 @@ the registers, which sign-off measures at each corner.
      - run
    * - core_clk
      - SS
-     - 172.3 ps
-     - 362.6 ps
-     - 163.7 ps
-     - 380.7 ps
-     - 293.8 ps
-     - route-06
+     - 245.8 ps
+     - 326.6 ps
+     - 233.5 ps
+     - 343.0 ps
+     - 301.8 ps
+     - route-08
    * - core_clk
      - FF
-     - 105.9 ps
-     - 228.3 ps
-     - 100.6 ps
-     - 239.7 ps
-     - 172.5 ps
-     - route-06
+     - 151.4 ps
+     - 199.1 ps
+     - 143.8 ps
+     - 209.0 ps
+     - 181.2 ps
+     - route-08
    * - mgmt_clk
      - SS
-     - 4.6 ps
-     - 144.6 ps
-     - 4.4 ps
-     - 151.8 ps
-     - 181.8 ps
-     - route-06
+     - 111.9 ps
+     - 136.7 ps
+     - 106.3 ps
+     - 143.5 ps
+     - 134.6 ps
+     - route-08
    * - mgmt_clk
      - FF
-     - 4.6 ps
-     - 88.1 ps
-     - 4.4 ps
-     - 92.5 ps
-     - 100.0 ps
-     - route-06
+     - 67.7 ps
+     - 80.5 ps
+     - 64.3 ps
+     - 84.5 ps
+     - 79.8 ps
+     - route-08
 
-The clock tree misses the specification's insertion delay and skew limits,
-which is an open item of the block.
+The trees meet the specification's insertion delay (400 ps) and skew
+(100 ps) at SS: ``make clock-tree`` on route-08 reads core_clk at 366.2 ps
+of insertion delay and 72.9 ps of skew, and mgmt_clk at 153.7 ps and
+22.3 ps, the FIFO macro's read clock among its sinks. Every core_clk
+register that meets a port lies within 26.7 ps of the mean arrival at SS,
+TT and FF (sign-off; the limit is 47.2 ps), so the mean in the table is
+the reference of every port budget to within that.
 
 The two clocks are asynchronous, and the only crossings are inside the
 event FIFO. You can drive them from unrelated sources. In scan shift both
@@ -392,69 +398,74 @@ derates, from the view check.
    * - ``rec_*`` inputs
      - setup
      - SS
-     - 119.8 ps
-     - 138.0 ps
-     - route-06
+     - 101.9 ps
+     - 119.5 ps
+     - route-08
    * - ``rec_*`` inputs
      - hold
      - SS
-     - 222.2 ps
-     - 244.8 ps
-     - route-06
+     - 209.5 ps
+     - 227.9 ps
+     - route-08
    * - ``rec_*`` inputs
      - setup
      - FF
-     - 38.3 ps
-     - 48.2 ps
-     - route-06
+     - 44.9 ps
+     - 55.6 ps
+     - route-08
    * - ``rec_*`` inputs
      - hold
      - FF
-     - 134.0 ps
-     - 147.6 ps
-     - route-06
+     - 131.8 ps
+     - 143.5 ps
+     - route-08
    * - ``rec_ready``
      - clock to output
      - SS
-     - 401.1 ps
-     - 407.8 ps
-     - route-06
+     - 490.7 ps
+     - 519.8 ps
+     - route-08
    * - ``act_*``
      - clock to output
      - SS
-     - 545.1 ps
-     - 559.1 ps
-     - route-06
+     - 546.1 ps
+     - 576.1 ps
+     - route-08
    * - ``act_*``
      - clock to output
      - FF
-     - 315.0 ps
-     - 324.6 ps
-     - route-06
+     - 313.8 ps
+     - 333.0 ps
+     - route-08
    * - ``evt_ready``
      - setup
      - SS
-     - 160.5 ps
-     - 171.4 ps
-     - route-06
+     - 349.7 ps
+     - 369.9 ps
+     - route-08
    * - ``evt_ready``
      - hold
      - FF
-     - 10.6 ps
-     - 14.1 ps
-     - route-06
+     - 8.5 ps
+     - 15.3 ps
+     - route-08
    * - ``evt_valid``, ``evt_data``
      - clock to output
      - SS
-     - 280.0 ps
-     - 279.5 ps
-     - route-06
+     - 252.7 ps
+     - 265.8 ps
+     - route-08
 
 The hold requirement at the ``rec_*`` pins is large because the input
-registers take their clock late. The block's own hold slack from these
-pins at the early budget of 0 ps is close to zero, which is an open item of
-the block, so your hold paths into ``rec_*`` must not rely on more than the
-constraints grant.
+registers take their clock late. At the early budget of 0 ps the block's
+own hold slack from these pins is +10.0 ps at FF and +25.2 ps at SS
+(route-08, each corner alone on sign-off's extraction), so your hold paths
+into ``rec_*`` must not rely on more than the constraints grant. The
+``evt_ready`` setup value is large because its worst path, to the enable of
+the event FIFO's read pointer clock gate, carries three hold buffers (about
+230 ps at SS) for the early budget of 0 ps, and that gate takes its clock
+near the root of the mgmt_clk tree; at 1.6 ns outside it still has 994 ps
+of setup slack at SS.
 
 Timing models
 -------------
@@ -481,43 +492,43 @@ faster or asks for less than the block.
      - FF, with derates
    * - setup (284)
      - 0.00 ps
-     - +3.8 to +31.8 ps
+     - +6.7 to +22.9 ps
      - 0.00 ps
-     - +2.5 to +18.2 ps
+     - +4.0 to +14.3 ps
    * - hold (282)
      - 0.00 ps
-     - +5.9 to +32.1 ps
+     - +11.7 to +23.5 ps
      - 0.00 ps
-     - +3.6 to +18.4 ps
+     - +6.7 to +14.5 ps
    * - earliest clock (4)
      - 0.00 ps
-     - -9.4 to -0.2 ps
+     - -13.3 to -5.6 ps
      - 0.00 ps
-     - -5.5 to -0.2 ps
+     - -7.9 to -3.4 ps
    * - latest clock (4)
      - 0.00 ps
-     - +7.2 to +19.3 ps
+     - +6.8 to +17.0 ps
      - 0.00 ps
-     - +4.4 to +11.8 ps
+     - +4.0 to +10.5 ps
    * - clock to output, 5 fF outside (328)
-     - +0.25 to +8.73 ps
-     - +10.5 to +33.9 ps
-     - +0.25 to +10.87 ps
-     - +6.3 to +26.5 ps
+     - +0.25 to +6.49 ps
+     - +12.0 to +31.6 ps
+     - +0.24 to +8.65 ps
+     - +6.9 to +23.0 ps
    * - clock to output, nothing outside (328)
      - 0.00 ps
      -
      - 0.00 ps
      -
 
-All figures in this table are from run route-06. The setup and hold values
+All figures in this table are from the view check of run route-08. The setup and hold values
 and the clock tree arcs are written by the same timer at the same ideal
 edge, so they agree with the block to their printed digits.
 
 The models were written with nothing outside the outputs. A clock-to-output
 table is indexed by the total capacitance on the pin, which is the pin's
-capacitance in the model (the block's own wire, for example 19.86 fF on
-``rec_ready``) plus your load. With your load at 0 the table gives the
+capacitance in the model (the block's own wire, for example 18.87 fF on
+``rec_ready`` at SS) plus your load. With your load at 0 the table gives the
 block's arrival exactly. For a load outside, the table grows only by the
 delay of the block's output buffer into that load, as if the load sat on
 the buffer's pin. In the block your load sits at the end of the wire from
@@ -535,25 +546,26 @@ block is later than the model by:
      - FF
      - largest per fF of your load, SS and FF
    * - ``act_*``
-     - +0.3 to +5.9 ps
-     - +0.3 to +7.8 ps
-     - 1.18 ps, 1.56 ps (``act_data[23]``)
+     - +0.2 to +5.7 ps
+     - +0.2 to +7.8 ps
+     - 1.14 ps, 1.57 ps (``act_data[33]``)
    * - ``rec_ready``
-     - +3.2 to +3.7 ps
-     - +4.8 to +5.1 ps
-     - 0.75 ps, 1.02 ps
+     - +4.4 to +4.6 ps
+     - +5.4 to +5.6 ps
+     - 0.91 ps, 1.12 ps
    * - ``evt_valid``, ``evt_data``
-     - +0.3 to +1.2 ps
-     - +0.3 to +1.1 ps
-     - 0.25 ps, 0.23 ps
+     - +0.2 to +0.9 ps
+     - +0.2 to +0.9 ps
+     - 0.18 ps, 0.17 ps
    * - ``scan_out`` (functional mode)
-     - +1.2 to +8.7 ps
-     - +1.0 to +10.9 ps
-     - 1.75 ps, 2.17 ps (``scan_out[0]``)
+     - +1.8 to +6.5 ps
+     - +1.6 to +8.7 ps
+     - 1.30 ps, 1.73 ps (``scan_out[2]``)
 
-On ``rec_ready`` and ``scan_out[0]`` the difference was also measured with
-10 and 20 fF outside, and it stayed within 10% of the figure per fF and
-never above it.
+These figures are from the view check of run route-08.
+In run route-06, on ``rec_ready`` and ``scan_out[0]``, the difference was
+also measured with 10 and 20 fF outside, and it stayed within 10% of the
+figure per fF and never above it; that was not repeated on route-08.
 
 The check holds every output table to the block within 2 ps with nothing
 outside. At 5 fF it allows the block to be later than the model by 2 ps
@@ -561,8 +573,8 @@ plus the growth of the block's own delay from the output buffer to the pin
 between no load and 5 fF, measured for each arc, and earlier by no more
 than 2 ps. The bound holds because the buffer sees less of a load behind
 the wire than of one on its pin, so it slows by no more than the table
-says. The growth is at most 18.1 ps at SS and 16.1 ps at FF, and the
-measured differences are at most 0.69 of it.
+says. In route-08 the growth is at most 15.0 ps at SS and 13.9 ps at FF,
+and the measured differences are at most 0.50 and 0.63 of it.
 
 Two things follow for your own analysis:
 
@@ -648,16 +660,16 @@ at 100 MHz from one test clock. In functional operation, tie ``scan_en`` to
    * - 0 to 4
      - 774
      - core_clk
-     - route-06
-   * - 5 and 6
+     - route-08
+   * - 5 and 7
      - 773
      - core_clk
-     - route-06
-   * - 7
+     - route-08
+   * - 6
      - 773
-     - 74 on core_clk, a lock-up latch, 162 on mgmt_clk, a lock-up latch,
-       537 on core_clk
-     - route-06
+     - 230 on core_clk, a lock-up latch, 162 on mgmt_clk, a lock-up latch,
+       381 on core_clk
+     - route-08
 
 A full load takes as many shift cycles as the longest chain has flops. The
 chain list in the hand-off gives every element in shift order with its

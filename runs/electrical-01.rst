@@ -42,3 +42,26 @@ Fix
 
 At global route of run route-07 the widest signal net has 32 loads (393
 nets have 25 to 32). The routed figures are in route-07.
+
+Scan enable after the tree (run route-08, closed)
+-------------------------------------------------
+
+Route-07's second ECO left four SE pins of copied clock gates over the slew
+limit at SS (up to 0.4067 ns). Commits 6a1588c and 7f4bb79 repair the scan
+enable after the clock tree with its case analysis lifted
+(``repair_design -slew_margin`` at the flow's 15%: 10 nets over, 14
+buffers on 8 nets in route-08) and in the ECO at a 30% margin (75 nets
+above 70% of the limit, 77 buffers on 55 nets and 20 cells resized, on
+sign-off's extraction). In route-08, the clean-checkout ``make signoff`` of
+commit 80cce0c, sign-off's electrical items all pass in both modes at SS,
+TT and FF:
+
+.. code-block:: text
+
+   slew/func/SS pass 0 pins over; worst place4567/A 0.2633 ns (at most 0.32)
+   capacitance/func/SS pass 0 pins over; worst wire10145/Y 15.94 fF (at most 23.04)
+   fanout/func/SS pass 0 pins over; worst _43401_/Y 32 (at most 32)
+   port_buffers pass 0 ports meet logic with no buffer or pad between
+   pending/slew/* fail nothing fails under the pending row mojarra_dce:electrical:slew/*: remove the row
+
+The pending row was removed in commit 0b4a3da.

@@ -172,5 +172,15 @@ with the SPEF read first, a session of that kind on the same database read
 setup +63.0 ps at SS (1.2 ps below sign-off, on the safe side), +221.1 ps
 at FF, and hold +16.9 ps at SS and +2.5 ps at FF. The ECO's hold margin
 stays at 2 ps and its setup margin at 5 ps, above that 1.2 ps. The
-clean-checkout run of the new commit is recorded in the run that follows
-this record.
+clean-checkout run of the new commit is route-08.
+
+Clean checkout (run route-08, closed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` of a clean checkout of commit 80cce0c ran ``make
+final-timing`` after its ECO. All 12 figures equal sign-off's of the same
+database to the printed 0.1 ps: setup +57.3 ps and hold +10.6 ps at SS,
++178.8 and +3.5 ps at TT, +243.1 and +1.2 ps at FF in the functional mode,
+and shift mode likewise (table in route-08). The ECO's own view after
+repair, which times its new and rerouted nets with estimated wires, read
+hold at FF 1.0 ps better than the routed result (+2.2 against +1.2 ps).

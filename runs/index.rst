@@ -130,6 +130,15 @@ a macro path is an estimate too.
      - 0
      - 0 (router and DRC deck)
      - 56.3%, idle power 13.26% (global route), IR drop 1.36%
+   * - route-08
+     - 80cce0c
+     - make signoff from a clean checkout: GDS, ECO, views, full sign-off
+     - +57.3 (sign-off)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0
+     - 0 (router and DRC deck)
+     - 56.3%, idle power 13.33%, IR drop 1.36%
 
 Records
 -------
@@ -184,3 +193,5 @@ Records
   its sign-off.
 - `ci-07 <ci-07.rst>`_, `ci-08 <ci-08.rst>`_ and `ci-09 <ci-09.rst>`_: the
   landing checks with the parallel CI steps.
+- `route-08 <route-08.rst>`_: ``make signoff`` from a clean checkout, with
+  the flow's last timing one corner at a time and the committed views.

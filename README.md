@@ -11,22 +11,28 @@ through a two-clock event FIFO.
 
 ![layout](doc/layout.png)
 
-The picture is drawn from the routed database of run `route-07` (its ECO
-variant): state slices in grey, two rows of facing pairs with pin channels
-between them; the event FIFO macro in the north-east corner; coloured cells
-by unit where the netlist keeps the unit's name, logic in yellow.
+The picture is drawn from the ECO's routed database of run `route-08`:
+state slices in grey, two rows of facing pairs with pin channels between
+them; the event FIFO macro in the north-east corner; coloured cells by unit
+where the netlist keeps the unit's name, logic in yellow.
 
-**Status: not signed off.** Run route-07 (commits bae5bcc to 6a1588c) was
-routed in 50 minutes with no violation,
-repaired by the timing ECO, and judged by the full `signoff run` in both
-modes at SS, TT and FF: **SIGNOFF OPEN**, 27 checks passed and one open
-item in signoff/pending: `electrical`, 4 pins over the slew limit at SS
-(up to 0.4067 ns against 0.32 ns) on two scan enable nets that the ECO
-buffered to copied clock gates. Clocks (port registers, clock-pin slew),
-slack, DRC, LVS, IR drop, power, equivalence, gate-level simulation and the
-constraint checks pass. The project's clock-tree, scan-shift and view
-checks pass on the same database. `make signoff` has not yet been run end
-to end from a clean checkout.
+**Status: every check passes on the signed-off database, but a clean-checkout
+`make signoff` of the current configuration has not been run yet.**
+
+- Run route-08 was `make signoff` of a clean checkout of commit 80cce0c.
+  It took 188 minutes on 12 threads and covered the flow to GDS, the timing
+  ECO, the hand-off views, the full sign-off and every project check.
+  - Sign-off reported **SIGNOFF FAIL** with 26 checks passed. Its only
+    failure was the pending slew row of route-07, which had nothing left
+    under it, since every electrical item passed.
+  - Every project check passed: view check, four-state, scan shift, reset
+    probe, idle power, clock tree and SLVT.
+- Commit 0b4a3da removed that row and committed the hand-off views in
+  views/ with `[[rebuilt]]` entries.
+- `signoff run` with that configuration, on route-08's database and its
+  views, gives **SIGNOFF PASS**: 30 checks passed, with frozen, antenna,
+  levels and faults not applicable. `rebuilt` and `record` are among the
+  passes (record route-08).
 
 **RTL freeze:** the RTL is frozen at commit bae5bcc. The last change after
 the first freeze (commit 80d17a6) gates each macro's clock with its enable,
@@ -35,35 +41,39 @@ report, a review or a failing test, and is recorded in runs/.
 
 ## Targets and measured results
 
-Figures of run route-07 are from the sign-off of its second ECO database
-(`signoff run ... -D flow_work=build/flow_g3 -D variant=eco --record`,
-configuration of commit 6a1588c; runs/signoff.csv) unless the row says
-otherwise.
+Figures are from run route-08, `make signoff` of a clean checkout of
+commit 80cce0c: its sign-off of the ECO's database (runs/signoff.csv) and
+its project checks, unless the row says otherwise. Timing figures that
+include a macro path, power and IR drop rest on the macros' typical-only
+views and stated power, so they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk | 943 ps at SS, 0.63 V, 100 C | setup slack +64.2 ps at SS, extracted, sign-off (macro paths are estimates: typical-only views) | route-07, 6a1588c |
-| mgmt_clk | 3.2 ns | met at SS, TT and FF in sign-off | route-07, 6a1588c |
-| cadence | one record per two cycles | 500 records per 1000 cycles (sign-off goal) | route-07, 6a1588c |
-| latency | at most 8 cycles | 6 cycles at most | route-07, 6a1588c |
-| memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | route-07, 6a1588c |
-| outline | twice as wide as tall, die at most 26,904 um2 | die 229.973 x 116.987 um (26,904 um2), core 225.882 x 112.590 um, set explicitly | route-07, 6a1588c |
-| utilization | 53% at the start | 56.3% routed (sign-off) | route-07, 6a1588c |
-| SLVT share | at most 25% of cells | 13.1% at synthesis, 5.5% routed | route-07, 6a1588c |
-| size | about 46,000 instances | 31,957 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 37,042 placed routed | route-07, 6a1588c |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | route-07, 6a1588c |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | route-07, 6a1588c |
-| idle power | at most 15% of full load | 13.31% (1.1029 of 8.2875 mW standard-cell power at TT, routed SPEF, zero-delay activity): 1.69 points of margin | route-07 |
-| clock tree | insertion 400 ps, skew 100 ps at SS | core_clk 357.1 ps and 69.0 ps, mgmt_clk 155.2 ps and 22.0 ps (`make clock-tree`, routed ECO database, flow SPEF) | route-07 |
-| port registers | within 5% of the period (47.2 ps) of their mean clock arrival | 26.4 ps at the worst corner | route-07, 6a1588c |
-| clock-pin slew | at most 60 ps at TT | 24.0 ps | route-07, 6a1588c |
-| scan | 8 chains, full scan | 8 chains of 773 to 774 flops, 2 lock-up latches; shift simulation passes on the routed netlist | route-07 |
-| setup and hold, both modes, all corners | no violation | met; hold +2.5 ps at FF, +16.9 ps at SS | route-07, 6a1588c |
-| static IR drop | at most 3% per rail | 1.36% (9.5 mV), fed over the M9 pins; macro power as stated, so an estimate | route-07, 6a1588c |
-| DRC, LVS | clean | 0 router markers; DRC deck clean on the 56 of 276 windows drawn; LVS by connectivity trace passes (the kit has no LVS deck) | route-07, 6a1588c |
-| power | on the workload | 77.85 mW at TT (70.11 mW of it the macros' stated power: estimate) | route-07, 6a1588c |
-| detailed routing | fits a session | 49 min 51 s on 12 threads (3 h 34 min in route-06) | route-07 |
-| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: electrical (4 scan enable pins over the slew limit) in signoff/pending; 27 checks pass | route-07, 6a1588c |
+| core_clk | 943 ps at SS, 0.63 V, 100 C | setup slack +57.3 ps at SS, extracted, sign-off | route-08, 80cce0c |
+| mgmt_clk | 3.2 ns | met at SS, TT and FF in sign-off | route-08, 80cce0c |
+| cadence | one record per two cycles | 500 records per 1000 cycles (sign-off goal) | route-08, 80cce0c |
+| latency | at most 8 cycles | 6 cycles at most | route-08, 80cce0c |
+| memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | route-08, 80cce0c |
+| outline | twice as wide as tall, die at most 26,904 um2 | die 229.973 x 116.987 um (26,904 um2), core 225.882 x 112.590 um, set explicitly | route-08, 80cce0c |
+| utilization | 53% at the start | 56.3% routed (sign-off) | route-08, 80cce0c |
+| SLVT share | at most 25% of cells | 13.1% at synthesis, 5.5% at the final base database | route-08, 80cce0c |
+| size | about 46,000 instances | 31,957 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 37,195 placed, routed | route-08, 80cce0c |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | route-08, 80cce0c |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | route-08, 80cce0c |
+| idle power | at most 15% of full load | 13.33% (1.1071 of 8.3040 mW standard-cell power at TT, routed SPEF, zero-delay activity): 1.67 points of margin | route-08, 80cce0c |
+| clock tree | insertion 400 ps, skew 100 ps at SS | core_clk 366.2 ps and 72.9 ps, mgmt_clk 153.7 ps and 22.3 ps (`make clock-tree`, flow SPEF) | route-08, 80cce0c |
+| port registers | within 5% of the period (47.2 ps) of their mean clock arrival | 26.7 ps at the worst corner | route-08, 80cce0c |
+| clock-pin slew | at most 60 ps at TT | 23.6 ps | route-08, 80cce0c |
+| scan | 8 chains, full scan | 8 chains of 773 to 774 flops, 2 lock-up latches; shift simulation passes on the routed netlist | route-08, 80cce0c |
+| setup and hold, both modes, all corners | no violation | met; hold +1.2 ps at FF, +10.6 ps at SS | route-08, 80cce0c |
+| flow against sign-off | the flow's last timing within about 1 ps of sign-off at each corner | equal to the printed 0.1 ps in both modes at SS, TT and FF (`make final-timing`, record hold-01) | route-08, 80cce0c |
+| static IR drop | at most 3% per rail | 1.36% (9.5 mV) on VDD, fed over the M9 pins | route-08, 80cce0c |
+| DRC, LVS | clean | 0 router markers; DRC deck clean on the 56 of 276 windows drawn; LVS by connectivity trace passes (the kit has no LVS deck) | route-08, 80cce0c |
+| power | on the workload | 77.86 mW at TT (70.10 mW of it the macros' stated power) | route-08, 80cce0c |
+| detailed routing | fits a session | 42 min 23 s on 12 threads (3 h 34 min in route-06) | route-08, 80cce0c |
+| `make signoff` | from a clean checkout | 187 min 53 s on 12 threads | route-08, 80cce0c |
+| hand-off views | built from the signed-off database, checked | views/ (LEF, Liberty at SS, TT, FF, chain list), `[[rebuilt]]` in sign-off; view check passes, 902 arcs at SS and at FF | route-08 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the clean-checkout run, on the stale pending row only; **SIGNOFF PASS** (30 passed) on the same database with commit 0b4a3da's configuration | route-08, 80cce0c and 0b4a3da |
 
 ## Using the repository
 
@@ -89,7 +99,8 @@ survive a fresh checkout.
 | `make idle-power` | idle against full-load standard-cell power from gate-level runs of the bench |
 | `make clock-tree` | insertion delay and skew of each clock at SS and FF |
 | `make eco` | timing ECO on the routed database with sign-off's own parasitics, written as the variant `eco` |
-| `make handoff` | LEF, netlist, SPEF, GDS, scan chain list, SDC per mode and Liberty at SS, TT and FF |
+| `make final-timing` | the flow's last timing: each corner and mode in an OpenROAD session of its own on sign-off's extraction (the end of `make eco`) |
+| `make handoff` | LEF, netlist, SPEF, GDS, scan chain list, SDC per mode and Liberty at SS, TT and FF; the LEF, Liberty and chain list are also committed in views/ |
 | `make view-check` | reads the hand-off views as the top would and times their arcs against the routed block |
 | `make signoff` | the flow to GDS, the timing ECO, the hand-off views, the full `signoff run` and every own check, on the ECO's database |
 | `make layout-picture` | redraws doc/layout.png, a generated file, from a database |
@@ -113,29 +124,22 @@ that plants a fault and passes only if the check then fails.
 
 ## Open items
 
-- Sign-off of run route-07 is open on `electrical` (signoff/pending): two
-  scan enable nets, each from a buffer that the ECO inserted to a copied
-  clock gate's SE pin, reach 0.4067 ns of slew at SS against 0.32 ns. The
-  ECO met the limit with estimated wires. It now repairs the scan enable to
-  70% of the limit, and the flow repairs it after the clock tree, so the
-  next run's ECO should find little there; neither change has been run.
-- The ECO's two-corner session reads setup at SS 7.4 ps better and hold at
-  SS 4.5 ps worse than sign-off (at FF within 0.3 ps), because port budgets
-  count from one reference register for both corners (record hold-01). The
-  ECO should time each corner in its own session.
-- `make signoff` has not been run end to end from a clean checkout. Its
-  stages were run one at a time on one build folder, with the clock tree
-  tried in copies of it (route-07). From a clean checkout it should take
-  about three and a half hours on 12 threads, with 50 minutes of detailed
-  routing and about 40 minutes of ECO.
-- The hand-off views are not yet committed, and the configuration has no
-  `[[rebuilt]]` entry, so sign-off does not compare them with a rebuild.
-  doc/integration.rst still gives the figures of run route-06's views.
+- `make signoff` from a clean checkout has been run once (route-08, commit
+  80cce0c). Every check but one passed there, and so did every project
+  check. The one failure was the pending slew row, which had nothing under
+  it any more. Commit 0b4a3da removed the row and committed the hand-off
+  views. Sign-off of route-08's database with that configuration gives
+  SIGNOFF PASS. A new `make signoff` from a clean checkout of the
+  configuration without the row, which also rebuilds the committed views
+  for `[[rebuilt]]`, has not been run. It is the release 1.0 run, with
+  `signoff run --release` after it.
 - `make ci` took 1,253 s on a clean clone with the machine to itself
-  (ci-09; 1,348 and 1,559 s in ci-07 and ci-08 with route-07's jobs beside
-  it), against the 20 minutes aimed at. The flow through global placement
-  (1,147 s) is the critical path; its placement stage became slower with
-  the fan-out limit (ci-07).
+  (ci-09), against the 20 minutes aimed at. The flow through global placement (about
+  1,150 s) is the critical path. Its global placement and scan stitch take
+  about 12 minutes, and 6 of those are repair of the 6,189-load scan enable
+  under the fan-out limit. Cutting that means changing the flow, which
+  would also change the signed-off database and the committed views, so it
+  has not been done.
 - The netlist has 31,957 cells against the plan's 46,000 at the largest
   `CONTEXTS`. Nothing was added to reach the planned size.
 
@@ -160,8 +164,8 @@ that plants a fault and passes only if the check then fails.
 - Idle power comes from zero-delay gate-level runs, so glitches are not
   counted. In idle only the clocks and the gates' clock pins toggle, so
   glitches add to the full-load figure alone, and the ratio can only fall
-  with them: zero-delay activity needs no margin of its own. The 1.69
-  points of margin (route-07, routed) are kept for what the figure does
+  with them: zero-delay activity needs no margin of its own. The 1.67
+  points of margin (route-08, routed) are kept for what the figure does
   not cover either: TT only, and the flow's extraction rather than
   sign-off's.
 - Sign-off's power, IR drop and every timing path through a macro rest on
@@ -169,12 +173,13 @@ that plants a fault and passes only if the check then fails.
   estimates. DRC ran the deck on 56 of the die's 276 windows (sign-off's
   draw), and the kit has no LVS deck: LVS traced the GDS's metal to the
   cells' pins.
-- A flow session with both corners counts port budgets from one reference
-  register for both, where sign-off picks one at each corner (record
-  hold-01). With sign-off's own parasitics the ECO now agrees with
-  sign-off within 0.3 ps of hold at FF, but reads setup at SS 7.4 ps
-  better (+71.6 against +64.2 ps) and hold at SS 4.5 ps worse. Closing that
-  needs the ECO to time each corner in a session of its own.
+- The ECO repairs in one session with both corners loaded, so that hold
+  buffers are judged against setup at SS. On a database that is already
+  routed, such a session with the SPEF read before the constraints is
+  within 1.2 ps of sign-off (record hold-01). Its view after repair times
+  new and rerouted nets with estimated wires. In route-08 it read hold
+  +2.2 ps at FF and +16.6 ps at SS, and the routed result was +1.2 ps and
+  +10.6 ps. The 2 ps hold margin of the ECO left only 1.2 ps at FF.
 - The hand-off models put the outside load on each output's driver, so the
   top reads clock-to-output up to about 2 ps per fF of outside load early
   (doc/integration.rst); the view check allows for it.
