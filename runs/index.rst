@@ -195,3 +195,4 @@ Records
   landing checks with the parallel CI steps.
 - `route-08 <route-08.rst>`_: ``make signoff`` from a clean checkout, with
   the flow's last timing one corner at a time and the committed views.
+- `ci-10 <ci-10.rst>`_: the landing check of the route-08 records.

@@ -133,11 +133,13 @@ that plants a fault and passes only if the check then fails.
   configuration without the row, which also rebuilds the committed views
   for `[[rebuilt]]`, has not been run. It is the release 1.0 run, with
   `signoff run --release` after it.
-- `make ci` took 1,253 s on a clean clone with the machine to itself
-  (ci-09), against the 20 minutes aimed at. The flow through global placement (about
-  1,150 s) is the critical path. Its global placement and scan stitch take
-  about 12 minutes, and 6 of those are repair of the 6,189-load scan enable
-  under the fan-out limit. Cutting that means changing the flow, which
+- `make ci` takes about 20 minutes, against the 20 minutes aimed at.
+  On a clean clone with the machine to itself it took 1,106 s in ci-10
+  (commit 27dc466) and 1,253 s in ci-09, with the same steps; the landing
+  run of the previous stop took 1,347 s. The flow through global placement (1,017
+  to 1,147 s) is the critical path. Its global placement stage takes 11 to
+  12 minutes, and about 6 of those are the scan stitch and the repair of
+  the 6,189-load scan enable under the fan-out limit. Cutting that means changing the flow, which
   would also change the signed-off database and the committed views, so it
   has not been done.
 - The netlist has 31,957 cells against the plan's 46,000 at the largest
