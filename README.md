@@ -16,7 +16,7 @@ state slices in grey, two rows of facing pairs with pin channels between
 them; the event FIFO macro in the north-east corner; coloured cells by unit
 where the netlist keeps the unit's name, logic in yellow.
 
-**Status: every check passes on the signed-off database, but a clean-checkout
+**Status: every check passes on run route-08's database, but a clean-checkout
 `make signoff` of the current configuration has not been run yet.**
 
 - Run route-08 was `make signoff` of a clean checkout of commit 80cce0c.
