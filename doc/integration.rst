@@ -11,8 +11,12 @@ behind them are listed in Mojarra-DCE specification, section Memory map.
 
 Every figure below comes from the ECO's routed database of run route-08,
 the ``make signoff`` of a clean checkout (commit 80cce0c), and its views,
-unless the row names another run. The repository's README gives the
-block's sign-off verdict and what is still open.
+unless the row names another run. Release 1.0 (commit d2510d9, run
+release-1.0) rebuilt that database, the netlist, the LEF, the Liberty
+files and the chain list byte for byte from a clean checkout, and signed
+it off; its GDS was written again and not compared beyond its bytes. The
+repository's README gives the block's sign-off verdict and what is still
+open.
 
 Hand-off views
 --------------
@@ -466,6 +470,15 @@ the event FIFO's read pointer clock gate, carries three hold buffers (about
 230 ps at SS) for the early budget of 0 ps, and that gate takes its clock
 near the root of the mgmt_clk tree; at 1.6 ns outside it still has 994 ps
 of setup slack at SS.
+
+Hold inside the block is not in the timing models. At FF the block meets
+it with +1.2 ps beyond the 8 ps hold uncertainty. 26 endpoints have less
+than 6 ps: 21 write-data pins of the event FIFO's macro, 3 scan inputs
+and 2 other register inputs (route-08, one session at FF on sign-off's
+extraction; record eco-02). No flat timing of a top with this block was
+run. If you time the copies flat, check these endpoints first, and expect
+their slack to depend on the slew and extraction that your top gives the
+block's clock pins.
 
 Timing models
 -------------

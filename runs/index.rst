@@ -139,6 +139,24 @@ a macro path is an estimate too.
      - 0
      - 0 (router and DRC deck)
      - 56.3%, idle power 13.33%, IR drop 1.36%
+   * - eco-02
+     - d2510d9 (scratch ECO edits)
+     - ECO trials on route-08's databases: hold margin 7 ps, a second round
+     - +57.3 (flow's last timing, trial 1)
+     - 0
+     - +1.2 (trial 1, FF)
+     - 0
+     - trial 2 stopped in routing (DRT-1231)
+     - not a release database
+   * - release-1.0
+     - d2510d9
+     - make signoff from a clean checkout, then signoff run --release
+     - +57.3 (sign-off)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0
+     - 0 (router and DRC deck)
+     - 56.3%, idle power 13.33%, IR drop 1.36%; SIGNOFF PASS in both runs
 
 Records
 -------
@@ -196,3 +214,7 @@ Records
 - `route-08 <route-08.rst>`_: ``make signoff`` from a clean checkout, with
   the flow's last timing one corner at a time and the committed views.
 - `ci-10 <ci-10.rst>`_: the landing check of the route-08 records.
+- `eco-02 <eco-02.rst>`_: why hold at FF stays at +1.2 ps after the ECO,
+  and two trials against it.
+- `release-1.0 <release-1.0.rst>`_: ``make signoff`` of a clean checkout of
+  commit d2510d9 and ``signoff run --release``, both SIGNOFF PASS.

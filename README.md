@@ -11,28 +11,32 @@ through a two-clock event FIFO.
 
 ![layout](doc/layout.png)
 
-The picture is drawn from the ECO's routed database of run `route-08`:
+The picture is drawn from the ECO's routed database of run `release-1.0`
+(byte-identical to route-08's):
 state slices in grey, two rows of facing pairs with pin channels between
 them; the event FIFO macro in the north-east corner; coloured cells by unit
 where the netlist keeps the unit's name, logic in yellow.
 
-**Status: every check passes on run route-08's database, but a clean-checkout
-`make signoff` of the current configuration has not been run yet.**
+**Release 1.0 is commit d2510d9. It is signed off: SIGNOFF PASS under the
+release bars, and every project check passes (run release-1.0,
+runs/release-1.0.rst).**
 
-- Run route-08 was `make signoff` of a clean checkout of commit 80cce0c.
-  It took 188 minutes on 12 threads and covered the flow to GDS, the timing
-  ECO, the hand-off views, the full sign-off and every project check.
-  - Sign-off reported **SIGNOFF FAIL** with 26 checks passed. Its only
-    failure was the pending slew row of route-07, which had nothing left
-    under it, since every electrical item passed.
+- `make signoff JOBS=12` on a clean checkout of d2510d9 took 183 min 33 s.
+  It covered the flow to GDS, the timing ECO, the flow's last timing, the
+  hand-off views, the full sign-off and every project check.
+  - Sign-off reported **SIGNOFF PASS** with 28 passed. `lock` and `record`
+    were not applicable in a clone with no locked limits beside it.
+  - `rebuilt` found the five committed views equal to the ones the run
+    built.
   - Every project check passed: view check, four-state, scan shift, reset
     probe, idle power, clock tree and SLVT.
-- Commit 0b4a3da removed that row and committed the hand-off views in
-  views/ with `[[rebuilt]]` entries.
-- `signoff run` with that configuration, on route-08's database and its
-  views, gives **SIGNOFF PASS**: 30 checks passed, with frozen, antenna,
-  levels and faults not applicable. `rebuilt` and `record` are among the
-  passes (record route-08).
+- `signoff run signoff/mojarra_dce.toml --release` of that run's database
+  gave **SIGNOFF PASS** with 30 passed, `lock`, `rebuilt` and `record`
+  among them. Frozen, antenna, levels and faults were not applicable.
+- signoff/pending has no rows.
+- The run repeated route-08 (commit 80cce0c, same flow) exactly: the same
+  stage databases from synthesis on, the same final database and the same
+  committed views.
 
 **RTL freeze:** the RTL is frozen at commit bae5bcc. The last change after
 the first freeze (commit 80d17a6) gates each macro's clock with its enable,
@@ -41,39 +45,39 @@ report, a review or a failing test, and is recorded in runs/.
 
 ## Targets and measured results
 
-Figures are from run route-08, `make signoff` of a clean checkout of
-commit 80cce0c: its sign-off of the ECO's database (runs/signoff.csv) and
+Figures are from run release-1.0, `make signoff` of a clean checkout of
+commit d2510d9: its sign-off of the ECO's database (runs/signoff.csv) and
 its project checks, unless the row says otherwise. Timing figures that
 include a macro path, power and IR drop rest on the macros' typical-only
 views and stated power, so they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk | 943 ps at SS, 0.63 V, 100 C | setup slack +57.3 ps at SS, extracted, sign-off | route-08, 80cce0c |
-| mgmt_clk | 3.2 ns | met at SS, TT and FF in sign-off | route-08, 80cce0c |
-| cadence | one record per two cycles | 500 records per 1000 cycles (sign-off goal) | route-08, 80cce0c |
-| latency | at most 8 cycles | 6 cycles at most | route-08, 80cce0c |
-| memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | route-08, 80cce0c |
-| outline | twice as wide as tall, die at most 26,904 um2 | die 229.973 x 116.987 um (26,904 um2), core 225.882 x 112.590 um, set explicitly | route-08, 80cce0c |
-| utilization | 53% at the start | 56.3% routed (sign-off) | route-08, 80cce0c |
-| SLVT share | at most 25% of cells | 13.1% at synthesis, 5.5% at the final base database | route-08, 80cce0c |
-| size | about 46,000 instances | 31,957 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 37,195 placed, routed | route-08, 80cce0c |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | route-08, 80cce0c |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | route-08, 80cce0c |
-| idle power | at most 15% of full load | 13.33% (1.1071 of 8.3040 mW standard-cell power at TT, routed SPEF, zero-delay activity): 1.67 points of margin | route-08, 80cce0c |
-| clock tree | insertion 400 ps, skew 100 ps at SS | core_clk 366.2 ps and 72.9 ps, mgmt_clk 153.7 ps and 22.3 ps (`make clock-tree`, flow SPEF) | route-08, 80cce0c |
-| port registers | within 5% of the period (47.2 ps) of their mean clock arrival | 26.7 ps at the worst corner | route-08, 80cce0c |
-| clock-pin slew | at most 60 ps at TT | 23.6 ps | route-08, 80cce0c |
-| scan | 8 chains, full scan | 8 chains of 773 to 774 flops, 2 lock-up latches; shift simulation passes on the routed netlist | route-08, 80cce0c |
-| setup and hold, both modes, all corners | no violation | met; hold +1.2 ps at FF, +10.6 ps at SS | route-08, 80cce0c |
-| flow against sign-off | the flow's last timing within about 1 ps of sign-off at each corner | equal to the printed 0.1 ps in both modes at SS, TT and FF (`make final-timing`, record hold-01) | route-08, 80cce0c |
-| static IR drop | at most 3% per rail | 1.36% (9.5 mV) on VDD, fed over the M9 pins | route-08, 80cce0c |
-| DRC, LVS | clean | 0 router markers; DRC deck clean on the 56 of 276 windows drawn; LVS by connectivity trace passes (the kit has no LVS deck) | route-08, 80cce0c |
-| power | on the workload | 77.86 mW at TT (70.10 mW of it the macros' stated power) | route-08, 80cce0c |
-| detailed routing | fits a session | 42 min 23 s on 12 threads (3 h 34 min in route-06) | route-08, 80cce0c |
-| `make signoff` | from a clean checkout | 187 min 53 s on 12 threads | route-08, 80cce0c |
-| hand-off views | built from the signed-off database, checked | views/ (LEF, Liberty at SS, TT, FF, chain list), `[[rebuilt]]` in sign-off; view check passes, 902 arcs at SS and at FF | route-08 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the clean-checkout run, on the stale pending row only; **SIGNOFF PASS** (30 passed) on the same database with commit 0b4a3da's configuration | route-08, 80cce0c and 0b4a3da |
+| core_clk | 943 ps at SS, 0.63 V, 100 C | setup slack +57.3 ps at SS, extracted, sign-off | release-1.0, d2510d9 |
+| mgmt_clk | 3.2 ns | met at SS, TT and FF in sign-off | release-1.0, d2510d9 |
+| cadence | one record per two cycles | 500 records per 1000 cycles (sign-off goal) | release-1.0, d2510d9 |
+| latency | at most 8 cycles | 6 cycles at most | release-1.0, d2510d9 |
+| memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | release-1.0, d2510d9 |
+| outline | twice as wide as tall, die at most 26,904 um2 | die 229.973 x 116.987 um (26,904 um2), core 225.882 x 112.590 um, set explicitly | release-1.0, d2510d9 |
+| utilization | 53% at the start | 56.3% routed (sign-off) | release-1.0, d2510d9 |
+| SLVT share | at most 25% of cells | 13.1% at synthesis, 5.5% at the final base database | release-1.0, d2510d9 |
+| size | about 46,000 instances | 31,957 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 37,195 placed, routed | release-1.0, d2510d9 |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | release-1.0, d2510d9 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | release-1.0, d2510d9 |
+| idle power | at most 15% of full load | 13.33% (1.1071 of 8.3040 mW standard-cell power at TT, routed SPEF, zero-delay activity): 1.67 points of margin | release-1.0, d2510d9 |
+| clock tree | insertion 400 ps, skew 100 ps at SS | core_clk 366.2 ps and 72.9 ps, mgmt_clk 153.7 ps and 22.3 ps (`make clock-tree`, flow SPEF) | release-1.0, d2510d9 |
+| port registers | within 5% of the period (47.2 ps) of their mean clock arrival | 26.7 ps at the worst corner | release-1.0, d2510d9 |
+| clock-pin slew | at most 60 ps at TT | 23.6 ps | release-1.0, d2510d9 |
+| scan | 8 chains, full scan | 8 chains of 773 to 774 flops, 2 lock-up latches; shift simulation passes on the routed netlist | release-1.0, d2510d9 |
+| setup and hold, both modes, all corners | no violation | met; hold +1.2 ps at FF, +10.6 ps at SS | release-1.0, d2510d9 |
+| flow against sign-off | the flow's last timing within about 1 ps of sign-off at each corner | equal to the printed 0.1 ps in both modes at SS, TT and FF (`make final-timing`, record hold-01) | release-1.0, d2510d9 |
+| static IR drop | at most 3% per rail | 1.36% (9.5 mV) on VDD, fed over the M9 pins | release-1.0, d2510d9 |
+| DRC, LVS | clean | 0 router markers; DRC deck clean on the 56 of 276 windows drawn; LVS by connectivity trace passes (the kit has no LVS deck) | release-1.0, d2510d9 |
+| power | on the workload | 77.86 mW at TT (70.10 mW of it the macros' stated power) | release-1.0, d2510d9 |
+| detailed routing | fits a session | 46 min 27 s on 12 threads beside a 4-thread experiment; 42 min 23 s alone in route-08 (3 h 34 min in route-06) | release-1.0, d2510d9 |
+| `make signoff` | from a clean checkout | 183 min 33 s on 12 threads | release-1.0, d2510d9 |
+| hand-off views | built from the signed-off database, checked | views/ (LEF, Liberty at SS, TT, FF, chain list) written in route-08 and rebuilt byte for byte; `[[rebuilt]]` passes; view check passes, 902 arcs at SS and at FF | release-1.0, d2510d9 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 passed in `make signoff` of the clean checkout, 30 passed with `--release` | release-1.0, d2510d9 |
 
 ## Using the repository
 
@@ -124,15 +128,17 @@ that plants a fault and passes only if the check then fails.
 
 ## Open items
 
-- `make signoff` from a clean checkout has been run once (route-08, commit
-  80cce0c). Every check but one passed there, and so did every project
-  check. The one failure was the pending slew row, which had nothing under
-  it any more. Commit 0b4a3da removed the row and committed the hand-off
-  views. Sign-off of route-08's database with that configuration gives
-  SIGNOFF PASS. A new `make signoff` from a clean checkout of the
-  configuration without the row, which also rebuilds the committed views
-  for `[[rebuilt]]`, has not been run. It is the release 1.0 run, with
-  `signoff run --release` after it.
+- Hold at FF is +1.2 ps on top of the 8 ps hold uncertainty, and 26
+  endpoints have less than 6 ps (21 of them write-data pins of the event
+  FIFO's macro). That passes sign-off, but a top's flat timing of the
+  block was not run, and flat timing can read hold inside a block worse
+  than the block's own timing does. The worst endpoint comes from the ECO's own slew
+  repair: it split a net whose routed parasitics the ECO session kept, so
+  its hold repair never saw the endpoint (record eco-02). A larger hold
+  margin in the same session does not help (eco-02, trial 1). A second ECO
+  round on sign-off's extraction is under trial there. Any fix changes
+  the signed-off database and the committed views, so it belongs to a
+  later release.
 - `make ci` takes about 20 minutes, against the 20 minutes aimed at.
   On a clean clone with the machine to itself it took 1,106 s in ci-10
   (commit 27dc466) and 1,253 s in ci-09, with the same steps; the landing
@@ -167,7 +173,7 @@ that plants a fault and passes only if the check then fails.
   counted. In idle only the clocks and the gates' clock pins toggle, so
   glitches add to the full-load figure alone, and the ratio can only fall
   with them: zero-delay activity needs no margin of its own. The 1.67
-  points of margin (route-08, routed) are kept for what the figure does
+  points of margin (release-1.0, routed) are kept for what the figure does
   not cover either: TT only, and the flow's extraction rather than
   sign-off's.
 - Sign-off's power, IR drop and every timing path through a macro rest on
@@ -178,10 +184,12 @@ that plants a fault and passes only if the check then fails.
 - The ECO repairs in one session with both corners loaded, so that hold
   buffers are judged against setup at SS. On a database that is already
   routed, such a session with the SPEF read before the constraints is
-  within 1.2 ps of sign-off (record hold-01). Its view after repair times
-  new and rerouted nets with estimated wires. In route-08 it read hold
-  +2.2 ps at FF and +16.6 ps at SS, and the routed result was +1.2 ps and
-  +10.6 ps. The 2 ps hold margin of the ECO left only 1.2 ps at FF.
+  within 1.2 ps of sign-off (record hold-01). After repair, though, a net
+  that repair has split keeps the parasitics that were read for the whole
+  routed net, and new nets are timed with estimated wires. In route-08
+  (and release-1.0) it read hold +2.2 ps at FF and +16.6 ps at SS; the
+  routed result was +1.2 ps and +10.6 ps. The worst endpoint at FF is such
+  a split net (record eco-02).
 - The hand-off models put the outside load on each output's driver, so the
   top reads clock-to-output up to about 2 ps per fF of outside load early
   (doc/integration.rst); the view check allows for it.
