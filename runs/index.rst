@@ -218,3 +218,4 @@ Records
   and two trials against it.
 - `release-1.0 <release-1.0.rst>`_: ``make signoff`` of a clean checkout of
   commit d2510d9 and ``signoff run --release``, both SIGNOFF PASS.
+- `ci-11 <ci-11.rst>`_: the landing check of the release 1.0 records.

@@ -139,15 +139,17 @@ that plants a fault and passes only if the check then fails.
   round on sign-off's extraction is under trial there. Any fix changes
   the signed-off database and the committed views, so it belongs to a
   later release.
-- `make ci` takes about 20 minutes, against the 20 minutes aimed at.
-  On a clean clone with the machine to itself it took 1,106 s in ci-10
-  (commit 27dc466) and 1,253 s in ci-09, with the same steps; the landing
-  run of the previous stop took 1,347 s. The flow through global placement (1,017
-  to 1,147 s) is the critical path. Its global placement stage takes 11 to
-  12 minutes, and about 6 of those are the scan stitch and the repair of
-  the 6,189-load scan enable under the fan-out limit. Cutting that means changing the flow, which
-  would also change the signed-off database and the committed views, so it
-  has not been done.
+- `make ci` takes about 20 minutes, against the 20 minutes aimed at, with
+  the same steps since ci-09: 1,253 s in ci-09, 1,106 s in ci-10 (commit
+  27dc466, machine idle) and 983 s in ci-11 (commit 6efcf70, beside an
+  8-thread experiment). The landing run of the last stop took 1,226 s.
+  - The flow through global placement (899 to 1,147 s) is the critical
+    path.
+  - Its global placement stage takes 11 to 12 minutes. About 6 of those
+    are the scan stitch and the repair of the 6,189-load scan enable under
+    the fan-out limit.
+  - Cutting that means changing the flow, which would also change the
+    signed-off database and the committed views, so it has not been done.
 - The netlist has 31,957 cells against the plan's 46,000 at the largest
   `CONTEXTS`. Nothing was added to reach the planned size.
 
