@@ -12,7 +12,7 @@ through a two-clock event FIFO.
 ![layout](doc/layout.png)
 
 The picture is drawn from the ECO's routed database of run `release-1.0`
-(byte-identical to route-08's):
+(redrawn from it, it equals the committed picture byte for byte):
 state slices in grey, two rows of facing pairs with pin channels between
 them; the event FIFO macro in the north-east corner; coloured cells by unit
 where the netlist keeps the unit's name, logic in yellow.
@@ -24,8 +24,9 @@ runs/release-1.0.rst).**
 - `make signoff JOBS=12` on a clean checkout of d2510d9 took 183 min 33 s.
   It covered the flow to GDS, the timing ECO, the flow's last timing, the
   hand-off views, the full sign-off and every project check.
-  - Sign-off reported **SIGNOFF PASS** with 28 passed. `lock` and `record`
-    were not applicable in a clone with no locked limits beside it.
+  - Sign-off reported **SIGNOFF PASS** with 28 passed. `lock` was not
+    applicable in a clone with no locked limits beside it, and `record`
+    wrote its figures instead of comparing them.
   - `rebuilt` found the five committed views equal to the ones the run
     built.
   - Every project check passed: view check, four-state, scan shift, reset
