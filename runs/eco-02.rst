@@ -73,4 +73,34 @@ Trials
      had not touched. No database was written.
 3. **The same second round, also routing again the signal nets of every
    cell within 1 um of a changed cell** (664 more nets, 728 in all,
-   8 threads): see below.
+   8 threads):
+   - the same 33 cells and the same view after repair;
+   - detailed routing left 2,175 and then 123 violations;
+   - it stopped in its third pass, after 30 minutes, with DRT-1231 on the
+     same scan input. No database was written.
+
+Where trials 2 and 3 stop
+-------------------------
+
+The second round was run again only up to its detailed placement, and
+the database was written there. In it, none of the 33 new or resized
+cells lies within 0.4 um across or 0.3 um up or down of
+``u_update.g_next[8].next_slice[11]``; its neighbours are the cells that
+were there before. So the cells that the round adds do not crowd the pin.
+Both times the router lost the pin in its third pass, after the first
+two had passed it. The cause was not found here.
+
+What this leaves
+----------------
+
+- The ECO's hold repair cannot see a net that its own slew repair splits.
+  A larger margin does not change that (trial 1).
+- A second round on sign-off's extraction sees it. It read +6.1 ps at FF
+  before routing, with 26 buffers (trial 2). But it has not yet been
+  routed to a database: DRT-1231 on an untouched pin stopped it twice.
+- Other ways that were not tried:
+  - time the split nets with estimated wires before hold repair, in place
+    of the routed net's parasitics;
+  - route the second round's pin net again when DRT-1231 names it.
+- Release 1.0 keeps the one-round ECO with its 2 ps margin. Hold at FF is
+  +1.2 ps there, which passes sign-off.
