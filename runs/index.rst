@@ -146,7 +146,7 @@ a macro path is an estimate too.
      - 0
      - +1.2 (trial 1, FF)
      - 0
-     - trial 2 stopped in routing (DRT-1231)
+     - trials 2 and 3 stopped in routing (DRT-1231)
      - not a release database
    * - release-1.0
      - d2510d9

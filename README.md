@@ -137,7 +137,9 @@ that plants a fault and passes only if the check then fails.
   repair: it split a net whose routed parasitics the ECO session kept, so
   its hold repair never saw the endpoint (record eco-02). A larger hold
   margin in the same session does not help (eco-02, trial 1). A second ECO
-  round on sign-off's extraction is under trial there. Any fix changes
+  round on sign-off's extraction saw the endpoint. Both times it was
+  tried, detailed routing stopped on DRT-1231 at a pin that the round had
+  not touched (trials 2 and 3). Any fix changes
   the signed-off database and the committed views, so it belongs to a
   later release.
 - `make ci` takes about 20 minutes, against the 20 minutes aimed at, with
