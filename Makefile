@@ -79,9 +79,10 @@ clock-tree-selftest:
 # Every step after the ECO runs, so that one miss does not hide the others; the target fails if any failed.
 signoff:
 	$(MAKE) final FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
-	$(MAKE) eco FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
+	$(MAKE) eco-route FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
 	$(MAKE) handoff FLOW_WORK=$(FULL_WORK) FLOW_VARIANT=$(FINAL_VARIANT)
 	status=0; \
+	$(MAKE) final-timing FLOW_WORK=$(FULL_WORK) FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	signoff run $(CONFIG) -D flow_work=$(FULL_WORK) -D variant=$(FINAL_VARIANT) --out build/signoff/full -j $(JOBS) --record || status=1; \
 	$(MAKE) view-check VIEW_HANDOFF_DIR=$(FULL_WORK)/handoff VIEW_RESULTS=$(FINAL_RESULTS) || status=1; \
 	$(MAKE) four-state || status=1; \

@@ -521,6 +521,24 @@ in stage W; all of these paths are timed with it.
      - 600 ps and 100 ps
      - the event ports have 1.6 ns of a 3.2 ns cycle
 
+Scan chains
+-----------
+
+The chains are stitched twice. After global placement they follow a
+serpentine of 5 um columns, so that placement's repair sees every scan
+net. Once the clock tree is built and its leaves balanced, they are
+stitched again along the tree, before any hold repair. The tree is walked
+from each clock pin, depth first, taking the nearest branch next, and the
+flip-flops of one leaf net are taken in a row, nearest first. The walk of
+core_clk is cut into 8 chains whose lengths differ by at most one, and the
+walk of mgmt_clk goes into the chain that passes nearest its centre, with a
+lock-up latch at each change of clock. A synchronizer's flip-flop never
+ends a chain.
+
+A scan hop between two flip-flops of one leaf sees almost no skew, so its
+clock-to-output alone meets hold. Stitched by location, three hops in four
+joined two leaves, and hold repair put a buffer on 2,441 of them.
+
 Timing budgets
 --------------
 
@@ -551,3 +569,11 @@ Timing budgets
      - 50 ps (55 ps derated) plus 8 ps at every corner; the 768 write-data
        pins and the FIFO's 142 inputs are short paths, so the platform's
        hold cells are freed
+   * - hold at every endpoint
+     - 8 ps of uncertainty plus 6 ps left for the top, in both modes at SS,
+       TT and FF. A top that times its copies flat gives their clock pins
+       and boundary nets its own slews and wires, and flat timing has read
+       hold inside a block 4 to 6 ps worse than the block's own timing.
+       Hold repair aims at 10 ps on estimated wires, the timing ECO at
+       10 ps on sign-off's extraction, and the flow's last timing fails
+       below 6 ps

@@ -3,7 +3,6 @@
 set in_results $::env(FLOW_RESULTS)
 set out_results $::env(ECO_RESULTS)
 set platform $::env(FLOW_PLATFORM)
-set threads $::env(ECO_THREADS)
 file mkdir $out_results
 
 # Both corners, each with its own parasitics
@@ -31,20 +30,45 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 proc eco_report {label} {
+  set lines {}
   foreach corner {slow fast} {
-    puts [format "eco: %s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+    lappend lines [format "eco: %s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
       [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
   }
+  puts [join $lines \n]
+  return [regsub -all {eco: [a-z ]+, } $lines ""]
 }
-eco_report before
+set before_source [eco_report before]
 
-# Remember each instance's master, so that new and resized cells are known afterwards
+# Estimate the wires of every net that repair changes, and keep sign-off's parasitics on the rest
+# With this source set, the resizer estimates a net again whenever it changes its pins or cells.
+# Without it, a net that slew repair split kept the routed wire of the loads that it no longer
+# drives, and hold repair missed the scan input on it (record eco-02). Setting the source
+# estimates nothing by itself, so the timing must not move here.
+est::set_parasitics_src placement
+if {[eco_report "with estimates for changed nets"] ne $before_source} {
+  error "eco: setting the parasitics source changed the timing of nets that repair has not touched"
+}
+
+# Remember each instance's master and each net's pins, so that changes are known afterwards
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set names {}
+    foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set pins_before [net_pins $block]
 
 # Repair slew, setup and hold with the routed wires held; the fillers go back afterwards with the same masters
 set fillers {}
@@ -85,51 +109,67 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_GUARD)
 
-# Legalise only the new and resized cells
+# Collect the new and resized cells, and every net on them or with other pins than before
 set changed {}
+set new_cells 0
+set hold_cells 0
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    if {![dict exists $before $name]} { incr new_cells }
+    if {[string match hold* $name]} { incr hold_cells }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
   }
 }
-puts "eco: [llength $changed] new or resized cells"
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+puts "eco: [llength $changed] new or resized cells, $new_cells of them new, $hold_cells hold buffers"
+
+# Estimate every touched net once more, so that none keeps wires from sign-off's SPEF
+dict for {name net} $touched {
+  set sta_net [get_nets -quiet $name]
+  if {[llength $sta_net] != 1} { error "eco: net $name not found for estimation" }
+  est::estimate_parasitic_net $sta_net
+}
 eco_report after
+report_checks -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max 20 \
+  -format end > $out_results/eco_hold_fast.rpt
+report_checks -path_delay min -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 20 \
+  -format end > $out_results/eco_hold_slow.rpt
+
+# Legalise only the new and resized cells
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 check_placement -verbose
 
-# Destroy the wires of every net on a changed cell, and route them again
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} { continue }
-    dict set touched [$net getName] $net
-  }
-}
+# Destroy the wires of every touched net, and write the placed database for routing
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out_results/eco_congestion.rpt
-set_thread_count $threads
-if {[dict size $touched]} {
-  detailed_route -output_drc $out_results/eco_route_drc.rpt -verbose 1
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# The result is timed by the flow's final report and by sign-off, on freshly extracted wires
-write_db $out_results/6_1_fill.odb
+write_db $out_results/6_0_eco.odb
+file delete -force $out_results/eco_route_retry.txt
+set file [open $out_results/eco_fillers.txt w]
+puts $file $fillers
+close $file
 file copy -force $in_results/5_route.sdc $out_results/6_1_fill.sdc
 file copy -force $in_results/5_route.sdc $out_results/5_route.sdc
 file copy -force $in_results/scan_chains.txt $out_results/scan_chains.txt
-puts "eco: wrote $out_results/6_1_fill.odb"
+puts "eco: wrote $out_results/6_0_eco.odb"

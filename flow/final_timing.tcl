@@ -58,3 +58,15 @@ puts $file $line
 close $file
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
+
+# Fail on setup below zero or hold below the margin left for the top
+set margin $::env(FINAL_HOLD_MARGIN)
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max $margin -format end
+if {$setup < 0 || $hold < $margin} {
+  set line [format "final-timing: %s %s: FAIL, setup below 0 or hold below the %s ps margin" $mode $corner $margin]
+  puts $line
+  set file [open $out a]
+  puts $file $line
+  close $file
+  exit 1
+}

@@ -131,23 +131,35 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mojarra_dce/eco
 ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 2
-.PHONY: eco
-eco:
+# Hold repair aims 4 ps above the 6 ps left for the top: the routed result read up to 4.2 ps
+# less than the ECO's own view (record eco-03). It keeps 45 ps of setup at SS, since one hold
+# buffer on a shared path took setup at SS from +47.5 to +24.2 ps in the ECO's view.
+ECO_HOLD_MARGIN ?= 10
+ECO_SETUP_GUARD ?= 45
+.PHONY: eco eco-route
+eco: eco-route
+	$(MAKE) final-timing FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco
+
+eco-route:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=base \
 	  --out $(ECO_PARASITICS) -j 3
 	env ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(FLOW_CORES) ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" ECO_FAST_LIBS="$(FLOW_FF_LIBS)" \
 	  ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
-	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log; test $${PIPESTATUS[0]} -eq 0
+	  ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(ECO_LOGS)/6_0_eco_route.log; status=2; \
+	while [ $$status -eq 2 ]; do \
+	  env ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(FLOW_CORES) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco_route.tcl 2>&1 \
+	    | tee -a $(ECO_LOGS)/6_0_eco_route.log; status=$${PIPESTATUS[0]}; \
+	done; test $$status -eq 0
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	$(MAKE) final-timing FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=eco
 
 # The flow's last timing: each corner and mode in a session of its own, on sign-off's own
 # extraction of the same database, as sign-off times it
 FINAL_TIMING = $(FLOW_WORK)/final_timing
-FINAL_TIMING_RUN = env MOJARRA_ROOT=$(FLOW_ROOT) FLOW_PLATFORM=$(FLOW_PLATFORM) FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
+FINAL_HOLD_MARGIN ?= 6
+FINAL_TIMING_RUN = env MOJARRA_ROOT=$(FLOW_ROOT) FINAL_HOLD_MARGIN=$(FINAL_HOLD_MARGIN) FLOW_PLATFORM=$(FLOW_PLATFORM) FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
   openroad -no_init -no_splash -threads 2 -exit $(FLOW_ROOT)/flow/final_timing.tcl
 .PHONY: final-timing
 final-timing:
@@ -167,3 +179,11 @@ final-timing:
 	cat $(FINAL_TIMING)/*.txt; \
 	test $$(ls $(FINAL_TIMING)/*.txt | wc -l) -eq 6 || status=1; \
 	exit $$status
+
+# Scan hops by clock leaf and hold buffers by what they drive, on the clock tree database or CENSUS_ODB
+CENSUS_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+.PHONY: scan-census
+scan-census:
+	mkdir -p $(FLOW_WORK)/census
+	CENSUS_ODB=$(abspath $(CENSUS_ODB)) CENSUS_OUT=$(FLOW_WORK)/census/$(FLOW_VARIANT)_$(basename $(notdir $(CENSUS_ODB))).txt \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/scan_census.tcl

@@ -6,6 +6,9 @@ read_sdc $::env(MOJARRA_FUNC_SDC)
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
 
+# Restitch the scan chains along the built tree, ahead of hold repair
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Read the SDC again so that port delays count from the balanced tree's mean arrival
 read_sdc $::env(MOJARRA_FUNC_SDC)
 estimate_parasitics -placement
