@@ -157,6 +157,33 @@ a macro path is an estimate too.
      - 0
      - 0 (router and DRC deck)
      - 56.3%, idle power 13.33%, IR drop 1.36%; SIGNOFF PASS in both runs
+   * - scan-01
+     - 784d7c2
+     - clock tree from release 1.0's placement, chains restitched along the tree
+     - +48.99 (repair session)
+     - 0
+     - +9.44 (repair session)
+     - not routed
+     - not routed
+     - 1,000 hold buffers against 3,065
+   * - eco-03
+     - 784d7c2 without the setup guard (scratch)
+     - ECO on release 1.0's base database, hold margin 10 ps
+     - +33.4 (flow's last timing)
+     - 0
+     - +8.9 (flow's last timing, FF)
+     - 0
+     - 0 (router)
+     - not a release database
+   * - route-09
+     - 784d7c2
+     - clock tree to hand-off views from release 1.0's placement
+     - +65.8 (flow's last timing)
+     - 0
+     - +9.8 (flow's last timing, FF)
+     - 0
+     - 0 (router)
+     - 55.5%, idle power 13.28%, IR drop 1.36%; sign-off passes all but record
 
 Records
 -------
@@ -219,3 +246,9 @@ Records
 - `release-1.0 <release-1.0.rst>`_: ``make signoff`` of a clean checkout of
   commit d2510d9 and ``signoff run --release``, both SIGNOFF PASS.
 - `ci-11 <ci-11.rst>`_: the landing check of the release 1.0 records.
+- `scan-01 <scan-01.rst>`_: the scan chains stitched again along the clock
+  tree, and the hold buffers that this saves.
+- `eco-03 <eco-03.rst>`_: the ECO estimates the nets that it changes, keeps
+  setup at SS, and routes in retries.
+- `route-09 <route-09.rst>`_: the flow with both changes from release 1.0's
+  placement to the hand-off views, and its sign-off.

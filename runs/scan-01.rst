@@ -92,6 +92,39 @@ own log lines.
      - 5 min 3 s
      - 4 min 17 s
 
+What each hold buffer drives, from the same census (a buffer that drives
+an inverter is traced on through buffers and inverters to the pins at the
+end):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - a hold buffer drives
+     - release 1.0
+     - restitched
+   * - a scan input
+     - 2,447
+     - 69
+   * - an inverter (reaching a macro pin)
+     - 732 (719)
+     - 712 (702)
+   * - a buffer (115 of them port buffers behind a ``rec_data`` pin)
+     - 117
+     - 118
+   * - a register's D pin
+     - 80
+     - 79
+   * - a macro pin
+     - 27
+     - 28
+   * - another hold buffer
+     - 5
+     - 0
+   * - other logic
+     - 6
+     - 6
+
 The 1,000 hold buffers that remain have other causes. 712 sit in front of
 an inverter whose output goes to a macro's write-data pin and to the
 merge logic beside it, since the macro inputs need about 50 ps of hold at

@@ -19,25 +19,28 @@ where the netlist keeps the unit's name, logic in yellow.
 
 **Release 1.0 is commit d2510d9. It is signed off: SIGNOFF PASS under the
 release bars, and every project check passes (run release-1.0,
-runs/release-1.0.rst).**
+runs/release-1.0.rst).** Build it from that commit; its views are the ones
+committed there.
 
-- `make signoff JOBS=12` on a clean checkout of d2510d9 took 183 min 33 s.
-  It covered the flow to GDS, the timing ECO, the flow's last timing, the
-  hand-off views, the full sign-off and every project check.
-  - Sign-off reported **SIGNOFF PASS** with 28 passed. `lock` was not
-    applicable in a clone with no locked limits beside it, and `record`
-    wrote its figures instead of comparing them.
-  - `rebuilt` found the five committed views equal to the ones the run
-    built.
-  - Every project check passed: view check, four-state, scan shift, reset
-    probe, idle power, clock tree and SLVT.
-- `signoff run signoff/mojarra_dce.toml --release` of that run's database
-  gave **SIGNOFF PASS** with 30 passed, `lock`, `rebuilt` and `record`
-  among them. Frozen, antenna, levels and faults were not applicable.
-- signoff/pending has no rows.
-- The run repeated route-08 (commit 80cce0c, same flow) exactly: the same
-  stage databases from synthesis on, the same final database and the same
-  committed views.
+**Release 1.1 is under way and not yet signed off.** Its flow is commit
+784d7c2:
+
+- The scan chains are stitched again along the clock tree, leaf by leaf,
+  before hold repair (specification, Scan chains; record scan-01). Hold
+  buffers on scan hops fell from 2,661 to 93 in the routed block, and all
+  hold buffers from 3,361 to 1,261.
+- Every endpoint keeps at least 6 ps of hold beyond the 8 ps uncertainty
+  for the top's flat timing (specification, Timing budgets). The timing
+  ECO now times the nets that it changes, aims at 10 ps and keeps 45 ps of
+  setup at SS, and its routing reruns on DRT-1231 (record eco-03). The
+  flow's last timing fails below 6 ps, and `hold_slack_ns` of at least
+  0.006 ns is a goal in signoff/mojarra_dce.toml.
+- Run route-09 ran this flow from release 1.0's placement to the views,
+  which are committed. Its sign-off passed every check but `record`, which
+  compares with release 1.0's figures in runs/signoff.csv (runs/route-09.rst).
+- The release run, `make signoff JOBS=12` of a clean checkout of 784d7c2,
+  has not finished in this commit. Until runs/release-1.1.rst records it,
+  release 1.1 is not signed off.
 
 **RTL freeze:** the RTL is frozen at commit bae5bcc. The last change after
 the first freeze (commit 80d17a6) gates each macro's clock with its enable,
@@ -46,39 +49,40 @@ report, a review or a failing test, and is recorded in runs/.
 
 ## Targets and measured results
 
-Figures are from run release-1.0, `make signoff` of a clean checkout of
-commit d2510d9: its sign-off of the ECO's database (runs/signoff.csv) and
-its project checks, unless the row says otherwise. Timing figures that
-include a macro path, power and IR drop rest on the macros' typical-only
-views and stated power, so they are estimates.
+Figures are from run route-09 (flow of commit 784d7c2, views committed
+there): its sign-off of the ECO's database and its project checks, unless
+the row names release-1.0. Timing figures that include a macro path, power
+and IR drop rest on the macros' typical-only views and stated power, so
+they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk | 943 ps at SS, 0.63 V, 100 C | setup slack +57.3 ps at SS, extracted, sign-off | release-1.0, d2510d9 |
-| mgmt_clk | 3.2 ns | met at SS, TT and FF in sign-off | release-1.0, d2510d9 |
-| cadence | one record per two cycles | 500 records per 1000 cycles (sign-off goal) | release-1.0, d2510d9 |
-| latency | at most 8 cycles | 6 cycles at most | release-1.0, d2510d9 |
-| memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | release-1.0, d2510d9 |
-| outline | twice as wide as tall, die at most 26,904 um2 | die 229.973 x 116.987 um (26,904 um2), core 225.882 x 112.590 um, set explicitly | release-1.0, d2510d9 |
-| utilization | 53% at the start | 56.3% routed (sign-off) | release-1.0, d2510d9 |
-| SLVT share | at most 25% of cells | 13.1% at synthesis, 5.5% at the final base database | release-1.0, d2510d9 |
-| size | about 46,000 instances | 31,957 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 37,195 placed, routed | release-1.0, d2510d9 |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | release-1.0, d2510d9 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | release-1.0, d2510d9 |
-| idle power | at most 15% of full load | 13.33% (1.1071 of 8.3040 mW standard-cell power at TT, routed SPEF, zero-delay activity): 1.67 points of margin | release-1.0, d2510d9 |
-| clock tree | insertion 400 ps, skew 100 ps at SS | core_clk 366.2 ps and 72.9 ps, mgmt_clk 153.7 ps and 22.3 ps (`make clock-tree`, flow SPEF) | release-1.0, d2510d9 |
-| port registers | within 5% of the period (47.2 ps) of their mean clock arrival | 26.7 ps at the worst corner | release-1.0, d2510d9 |
-| clock-pin slew | at most 60 ps at TT | 23.6 ps | release-1.0, d2510d9 |
-| scan | 8 chains, full scan | 8 chains of 773 to 774 flops, 2 lock-up latches; shift simulation passes on the routed netlist | release-1.0, d2510d9 |
-| setup and hold, both modes, all corners | no violation | met; hold +1.2 ps at FF, +10.6 ps at SS | release-1.0, d2510d9 |
-| flow against sign-off | the flow's last timing within about 1 ps of sign-off at each corner | equal to the printed 0.1 ps in both modes at SS, TT and FF (`make final-timing`, record hold-01) | release-1.0, d2510d9 |
-| static IR drop | at most 3% per rail | 1.36% (9.5 mV) on VDD, fed over the M9 pins | release-1.0, d2510d9 |
-| DRC, LVS | clean | 0 router markers; DRC deck clean on the 56 of 276 windows drawn; LVS by connectivity trace passes (the kit has no LVS deck) | release-1.0, d2510d9 |
-| power | on the workload | 77.86 mW at TT (70.10 mW of it the macros' stated power) | release-1.0, d2510d9 |
-| detailed routing | fits a session | 46 min 27 s on 12 threads beside a 4-thread experiment; 42 min 23 s alone in route-08 (3 h 34 min in route-06) | release-1.0, d2510d9 |
-| `make signoff` | from a clean checkout | 183 min 33 s on 12 threads | release-1.0, d2510d9 |
-| hand-off views | built from the signed-off database, checked | views/ (LEF, Liberty at SS, TT, FF, chain list) written in route-08 and rebuilt byte for byte; `[[rebuilt]]` passes; view check passes, 902 arcs at SS and at FF | release-1.0, d2510d9 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 passed in `make signoff` of the clean checkout, 30 passed with `--release` | release-1.0, d2510d9 |
+| core_clk | 943 ps at SS, 0.63 V, 100 C | setup slack +65.8 ps at SS, extracted, sign-off (release 1.0: +57.3 ps) | route-09, 784d7c2 |
+| mgmt_clk | 3.2 ns | met at SS, TT and FF in sign-off | route-09, 784d7c2 |
+| hold, both modes, SS, TT, FF | 8 ps uncertainty plus 6 ps left for the top | +9.8 ps at FF, +16.2 ps at TT, +22.0 ps at SS beyond the uncertainty (release 1.0: +1.2, +3.5, +10.6 ps) | route-09, 784d7c2 |
+| cadence | one record per two cycles | 500 records per 1000 cycles (sign-off goal) | route-09, 784d7c2 |
+| latency | at most 8 cycles | 6 cycles at most | route-09, 784d7c2 |
+| memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | route-09, 784d7c2 |
+| outline | twice as wide as tall, die at most 26,904 um2 | die 229.973 x 116.987 um (26,904 um2), core 225.882 x 112.590 um, set explicitly | route-09, 784d7c2 |
+| utilization | 53% at the start | 55.5% routed (sign-off; release 1.0: 56.3%) | route-09, 784d7c2 |
+| SLVT share | at most 25% of cells | 13.1% at synthesis, 5.8% at the final base database (release 1.0: 5.5%) | route-09, 784d7c2 |
+| size | about 46,000 instances | 31,957 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 35,131 placed, routed (release 1.0: 37,195) | route-09, 784d7c2 |
+| hold buffers | not specified | 1,261 in the routed block, 93 of them on scan hops (release 1.0: 3,361 and 2,661) | route-09, 784d7c2 |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | route-09, 784d7c2 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | route-09, 784d7c2 |
+| idle power | at most 15% of full load | 13.28% (1.1040 of 8.3151 mW standard-cell power at TT, routed SPEF, zero-delay activity): 1.72 points of margin | route-09, 784d7c2 |
+| clock tree | insertion 400 ps, skew 100 ps at SS | core_clk 366.3 ps and 74.6 ps, mgmt_clk 154.0 ps and 22.2 ps (`make clock-tree`, flow SPEF) | route-09, 784d7c2 |
+| port registers | within 5% of the period (47.2 ps) of their mean clock arrival | 38.0 ps at the worst corner (release 1.0: 26.7 ps) | route-09, 784d7c2 |
+| clock-pin slew | at most 60 ps at TT | 23.2 ps | route-09, 784d7c2 |
+| scan | 8 chains, full scan | 8 chains of 773 to 774 flops along the clock tree, 2 lock-up latches; shift simulation passes on the routed netlist | route-09, 784d7c2 |
+| flow against sign-off | the flow's last timing within about 1 ps of sign-off at each corner | equal to the printed 0.1 ps in both modes at SS, TT and FF (`make final-timing`, record hold-01) | route-09, 784d7c2 |
+| static IR drop | at most 3% per rail | 1.36% (9.5 mV) on VDD, fed over the M9 pins | route-09, 784d7c2 |
+| DRC, LVS | clean | 0 router markers; DRC deck clean on the 56 of 276 windows drawn; LVS by connectivity trace passes (the kit has no LVS deck) | route-09, 784d7c2 |
+| power | on the workload | 77.87 mW at TT (70.11 mW of it the macros' stated power) | route-09, 784d7c2 |
+| detailed routing | fits a session | 46 min 52 s on 12 threads beside an 8-thread job, 20,172 s of CPU (release 1.0: 46 min 27 s beside a 4-thread job, 26,217 s) | route-09, 784d7c2 |
+| `make signoff` | from a clean checkout | 183 min 33 s on 12 threads for release 1.0; release 1.1's run has not finished | release-1.0, d2510d9 |
+| hand-off views | built from the signed-off database, checked | views/ (LEF, Liberty at SS, TT, FF, chain list) written by route-09; `[[rebuilt]]` passes on them; view check passes | route-09, 784d7c2 |
+| sign-off | SIGNOFF PASS | route-09: all checks pass but `record` (figures changed from release 1.0's); release 1.0: **SIGNOFF PASS** in both runs | route-09, 784d7c2 |
 
 ## Using the repository
 
@@ -103,8 +107,9 @@ survive a fresh checkout.
 | `make reset-probe` | the bench with the FIFO reset handshake probes |
 | `make idle-power` | idle against full-load standard-cell power from gate-level runs of the bench |
 | `make clock-tree` | insertion delay and skew of each clock at SS and FF |
-| `make eco` | timing ECO on the routed database with sign-off's own parasitics, written as the variant `eco` |
-| `make final-timing` | the flow's last timing: each corner and mode in an OpenROAD session of its own on sign-off's extraction (the end of `make eco`) |
+| `make eco` | timing ECO on the routed database with sign-off's own parasitics, written as the variant `eco` (`make eco-route`), then the flow's last timing |
+| `make scan-census` | scan hops by clock leaf and hold buffers by what they drive, on the clock tree database or `CENSUS_ODB` |
+| `make final-timing` | the flow's last timing: each corner and mode in an OpenROAD session of its own on sign-off's extraction; fails below 6 ps of hold |
 | `make handoff` | LEF, netlist, SPEF, GDS, scan chain list, SDC per mode and Liberty at SS, TT and FF; the LEF, Liberty and chain list are also committed in views/ |
 | `make view-check` | reads the hand-off views as the top would and times their arcs against the routed block |
 | `make signoff` | the flow to GDS, the timing ECO, the hand-off views, the full `signoff run` and every own check, on the ECO's database |
@@ -129,23 +134,15 @@ that plants a fault and passes only if the check then fails.
 
 ## Open items
 
-- Hold at FF is +1.2 ps on top of the 8 ps hold uncertainty, and 26
-  endpoints have less than 6 ps (21 of them write-data pins of the event
-  FIFO's macro). That passes sign-off, but a top's flat timing of the
-  block was not run, and flat timing can read hold inside a block worse
-  than the block's own timing does. The worst endpoint comes from the ECO's own slew
-  repair: it split a net whose routed parasitics the ECO session kept, so
-  its hold repair never saw the endpoint (record eco-02). A larger hold
-  margin in the same session does not help (eco-02, trial 1). A second ECO
-  round on sign-off's extraction saw the endpoint. Both times it was
-  tried, detailed routing stopped on DRT-1231 at a pin that the round had
-  not touched (trials 2 and 3). Any fix changes
-  the signed-off database and the committed views, so it belongs to a
-  later release.
+- Release 1.1's run: `make signoff` of a clean checkout of 784d7c2, then
+  `signoff run signoff/mojarra_dce.toml --release` on its database, then
+  runs/signoff.csv from it. Until then runs/signoff.csv holds release 1.0's
+  figures, and `record` fails on route-09's smaller cell area and longer
+  wires.
 - `make ci` takes about 20 minutes, against the 20 minutes aimed at, with
   the same steps since ci-09: 1,253 s in ci-09, 1,106 s in ci-10 (commit
   27dc466, machine idle) and 983 s in ci-11 (commit 6efcf70, beside an
-  8-thread experiment). The landing run of the last stop took 1,226 s.
+  8-thread experiment). The landing run of the last stop took 1,135 s.
   - The flow through global placement (899 to 1,147 s) is the critical
     path.
   - Its global placement stage takes 11 to 12 minutes. About 6 of those
@@ -177,8 +174,8 @@ that plants a fault and passes only if the check then fails.
 - Idle power comes from zero-delay gate-level runs, so glitches are not
   counted. In idle only the clocks and the gates' clock pins toggle, so
   glitches add to the full-load figure alone, and the ratio can only fall
-  with them: zero-delay activity needs no margin of its own. The 1.67
-  points of margin (release-1.0, routed) are kept for what the figure does
+  with them: zero-delay activity needs no margin of its own. The 1.72
+  points of margin (route-09, routed) are kept for what the figure does
   not cover either: TT only, and the flow's extraction rather than
   sign-off's.
 - Sign-off's power, IR drop and every timing path through a macro rest on
@@ -187,14 +184,22 @@ that plants a fault and passes only if the check then fails.
   draw), and the kit has no LVS deck: LVS traced the GDS's metal to the
   cells' pins.
 - The ECO repairs in one session with both corners loaded, so that hold
-  buffers are judged against setup at SS. On a database that is already
-  routed, such a session with the SPEF read before the constraints is
-  within 1.2 ps of sign-off (record hold-01). After repair, though, a net
-  that repair has split keeps the parasitics that were read for the whole
-  routed net, and new nets are timed with estimated wires. In route-08
-  (and release-1.0) it read hold +2.2 ps at FF and +16.6 ps at SS; the
-  routed result was +1.2 ps and +10.6 ps. The worst endpoint at FF is such
-  a split net (record eco-02).
+  buffers are judged against setup at SS. Nets that it changes are now
+  estimated again, and its view of hold agreed with the routed result
+  within 1 ps at all but 4 of 2,642 endpoints under 20 ps; the worst two
+  read 4.1 and 4.2 ps worse routed, on clock wires that the router moved
+  (record eco-03). The 10 ps hold margin covers that.
+- The ECO's rerun on DRT-1231 was never exercised by a real DRT-1231:
+  neither ECO routing of record eco-03 or route-09 met one.
+- About 700 of the remaining hold buffers sit between a register and an
+  inverter that drives both a macro's write-data pin and the merge logic,
+  so they also delay and toggle the functional path. Their cause is the
+  macro inputs' hold requirement, not the scan order (record scan-01), and
+  they were left as they are.
+- With the restitched chains the core_clk port registers lie up to 38.0 ps
+  from their mean arrival (limit 47.2 ps), against 26.7 ps in release 1.0,
+  and standard-cell power at full load rose by 0.13%. Neither was traced
+  to a cause (record route-09).
 - The hand-off models put the outside load on each output's driver, so the
   top reads clock-to-output up to about 2 ps per fF of outside load early
   (doc/integration.rst); the view check allows for it.
