@@ -9,14 +9,16 @@ east edge and hands events to management on its north edge. The ports
 and their behaviour are specified in Mojarra-DCE interface, and the memories
 behind them are listed in Mojarra-DCE specification, section Memory map.
 
-Every figure below comes from the ECO's routed database of run route-08,
-the ``make signoff`` of a clean checkout (commit 80cce0c), and its views,
-unless the row names another run. Release 1.0 (commit d2510d9, run
-release-1.0) rebuilt that database, the netlist, the LEF, the Liberty
-files and the chain list byte for byte from a clean checkout, and signed
-it off; its GDS was written again and not compared beyond its bytes. The
+Every figure below comes from the ECO's routed database of run route-09
+and its views, unless the row or sentence names another run. Run route-09
+took the placed database of release 1.0 (commit d2510d9) and ran the flow
+of commit 784d7c2 from the clock tree on. It was not a build from a clean
+checkout. Release 1.1, a ``make signoff`` of a clean checkout of the same
+flow, is to rebuild these figures, and it has not done so yet. The
 repository's README gives the block's sign-off verdict and what is still
-open.
+open. Sign-off ran on route-09's database, and every check passed but the
+one that compares its figures with those recorded for release 1.0 (cell
+area and wire length have changed).
 
 Hand-off views
 --------------
@@ -69,18 +71,18 @@ Outline and orientation
      - run
    * - outline (die)
      - 229.973 x 116.987 um
-     - route-08
+     - route-09
    * - standard-cell rows (core)
      - (2.052, 2.160) to (227.934, 114.750) um
-     - route-08
+     - route-09
    * - signal pin grid
      - every pin centred at 0.012 + 0.048 k um from the block's origin, in
        y on the west and east edges (M4) and in x on the north and south
        edges (M5)
-     - route-08
+     - route-09
    * - signal pin shape
      - 0.024 um wide, reaching 0.192 um into the block from the outline
-     - route-08
+     - route-09
 
 The west and east pins are on M4, which runs horizontally, and the north
 and south pins are on M5, which runs vertically, so every pin is reached by
@@ -88,7 +90,7 @@ a wire that leaves the edge at a right angle. The M9 supply pins run
 vertically, like M9. Only the orientations that keep this are allowed. The
 origins in the table keep every pin on your tracks if your M4 and M5 tracks
 lie at 0.012 um plus multiples of 0.048 um, as the block's own do, and they
-follow from the outline and pin grid of run route-08.
+follow from the outline and pin grid of run route-09.
 
 .. list-table::
    :header-rows: 1
@@ -151,32 +153,32 @@ south edges. Bus bits go in rising order.
      - y = 3.420 to 113.580 um
      - ``rec_valid``, ``rec_kind[1:0]``, ``rec_second``, ``rec_ready``,
        ``rec_data[127:0]``, ``core_rst_n``
-     - route-08
+     - route-09
    * - east
      - M4
      - 99
      - y = 3.420 to 82.572 um
      - ``act_valid``, ``act_kind[1:0]``, ``act_data[95:0]``
-     - route-08
+     - route-09
    * - north
      - M5
      - 68
      - x = 190.236 to 226.716 um
      - ``evt_valid``, ``evt_ready``, ``evt_data[63:0]``, ``mgmt_clk``,
        ``mgmt_rst_n``
-     - route-08
+     - route-09
    * - south
      - M5
      - 1
      - x = 96.492 um
      - ``core_clk``, in the pin channel between state slices 2 and 3
-     - route-08
+     - route-09
    * - south
      - M5
      - 17
      - x = 171.612 to 223.356 um
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - route-08
+     - route-09
 
 The east pins stop below the event FIFO macro in the north-east corner.
 ``act_data[95:88]`` and ``act_kind[1]`` are always 0, and ``scan_en`` is held
@@ -202,12 +204,12 @@ and to the macros.
      - 11
      - 1.6 um
      - x = 6.052 + 21.6 k um (k = 0 to 10), y = 2.151 to 114.759 um
-     - route-08
+     - route-09
    * - VDD
      - 11
      - 1.6 um
      - x = 8.052 + 21.6 k um (k = 0 to 10), y = 2.151 to 114.759 um
-     - route-08
+     - route-09
 
 Feed every strap of both nets. Lay your own M9 straps exactly over them and
 run them on past the north and south edges, or strap on the Pad layer above
@@ -220,7 +222,8 @@ treats a strap of yours over a supply pin. If your M9 grid is uniform,
 place the copies so that their x origins differ by a multiple of the strap
 pitch, and swap VDD and VSS over any copy in MY or R180.
 
-The sign-off power and IR check of the block gave this static drop:
+The sign-off power and IR check of the block gave this static drop, an
+estimate because it rests on the macros' power:
 
 .. list-table::
    :header-rows: 1
@@ -234,11 +237,11 @@ The sign-off power and IR check of the block gave this static drop:
      - 1.36% (9.5 mV)
      - clock branch buffer ``clkbranch_g46_0``, (139.644, 114.210) um, at
        the north edge of the logic strip
-     - route-08
+     - route-09
    * - VSS
      - 0.85% (5.9 mV)
      - state macro of slice 8, (80.052, 93.504) um
-     - route-08
+     - route-09
 
 It rests on these assumptions:
 
@@ -251,16 +254,16 @@ It rests on these assumptions:
      - run
    * - supply
      - 0.7 V, typical corner
-     - route-08
+     - route-09
    * - feed
      - every M9 strap held at the ideal supply along its whole length
-     - route-08
-   * - power
-     - 77.86 mW on the bench workload at TT, routed parasitics
-     - route-08
+     - route-09
+   * - power (estimate)
+     - 77.87 mW on the bench workload at TT, routed parasitics
+     - route-09
    * - macro power (estimate)
-     - 70.10 mW of it in the 13 macros, from their typical-only views
-     - route-08
+     - 70.11 mW of it in the 13 macros, from their typical-only views
+     - route-09
 
 The limit of 3% per rail is counted from the block's M9 pins. Your grid's
 drop from the supply to those pins adds to the block's own, so the budget of
@@ -292,28 +295,28 @@ the registers, which sign-off measures at each corner.
      - run
    * - core_clk
      - SS
-     - 245.8 ps
-     - 326.6 ps
-     - 233.5 ps
-     - 343.0 ps
-     - 301.8 ps
-     - route-08
+     - 244.5 ps
+     - 327.1 ps
+     - 232.3 ps
+     - 343.4 ps
+     - 298.8 ps
+     - route-09
    * - core_clk
      - FF
-     - 151.4 ps
-     - 199.1 ps
-     - 143.8 ps
-     - 209.0 ps
-     - 181.2 ps
-     - route-08
+     - 150.7 ps
+     - 200.3 ps
+     - 143.2 ps
+     - 210.3 ps
+     - 179.5 ps
+     - route-09
    * - mgmt_clk
      - SS
-     - 111.9 ps
-     - 136.7 ps
-     - 106.3 ps
-     - 143.5 ps
-     - 134.6 ps
-     - route-08
+     - 112.0 ps
+     - 136.6 ps
+     - 106.4 ps
+     - 143.4 ps
+     - 134.7 ps
+     - route-09
    * - mgmt_clk
      - FF
      - 67.7 ps
@@ -321,14 +324,14 @@ the registers, which sign-off measures at each corner.
      - 64.3 ps
      - 84.5 ps
      - 79.8 ps
-     - route-08
+     - route-09
 
 The trees meet the specification's insertion delay (400 ps) and skew
-(100 ps) at SS: ``make clock-tree`` on route-08 reads core_clk at 366.2 ps
-of insertion delay and 72.9 ps of skew, and mgmt_clk at 153.7 ps and
-22.3 ps, the FIFO macro's read clock among its sinks. Every core_clk
-register that meets a port lies within 26.7 ps of the mean arrival at SS,
-TT and FF (sign-off; the limit is 47.2 ps), so the mean in the table is
+(100 ps) at SS: ``make clock-tree`` on route-09 reads core_clk at 366.3 ps
+of insertion delay and 74.6 ps of skew, and mgmt_clk at 154.0 ps and
+22.2 ps, the FIFO macro's read clock among its sinks. Every core_clk
+register that meets a port lies within 38.0 ps of the mean arrival at SS,
+TT and FF (sign-off of route-09, against a limit of 47.2 ps), so the mean in the table is
 the reference of every port budget to within that.
 
 The two clocks are asynchronous, and the only crossings are inside the
@@ -402,83 +405,114 @@ derates, from the view check.
    * - ``rec_*`` inputs
      - setup
      - SS
-     - 101.9 ps
-     - 119.5 ps
-     - route-08
+     - 93.7 ps
+     - 110.8 ps
+     - route-09
    * - ``rec_*`` inputs
      - hold
      - SS
-     - 209.5 ps
-     - 227.9 ps
-     - route-08
+     - 202.3 ps
+     - 219.7 ps
+     - route-09
    * - ``rec_*`` inputs
      - setup
      - FF
-     - 44.9 ps
-     - 55.6 ps
-     - route-08
+     - 49.6 ps
+     - 60.4 ps
+     - route-09
    * - ``rec_*`` inputs
      - hold
      - FF
-     - 131.8 ps
-     - 143.5 ps
-     - route-08
+     - 130.5 ps
+     - 141.4 ps
+     - route-09
    * - ``rec_ready``
      - clock to output
      - SS
-     - 490.7 ps
-     - 519.8 ps
-     - route-08
+     - 535.1 ps
+     - 565.4 ps
+     - route-09
    * - ``act_*``
      - clock to output
      - SS
-     - 546.1 ps
-     - 576.1 ps
-     - route-08
+     - 547.0 ps
+     - 577.1 ps
+     - route-09
    * - ``act_*``
      - clock to output
      - FF
-     - 313.8 ps
-     - 333.0 ps
-     - route-08
+     - 314.5 ps
+     - 342.4 ps
+     - route-09
    * - ``evt_ready``
      - setup
      - SS
-     - 349.7 ps
-     - 369.9 ps
-     - route-08
+     - 350.6 ps
+     - 370.9 ps
+     - route-09
    * - ``evt_ready``
      - hold
      - FF
-     - 8.5 ps
+     - 8.6 ps
      - 15.3 ps
-     - route-08
+     - route-09
    * - ``evt_valid``, ``evt_data``
      - clock to output
      - SS
-     - 252.7 ps
-     - 265.8 ps
-     - route-08
+     - 250.9 ps
+     - 263.9 ps
+     - route-09
 
 The hold requirement at the ``rec_*`` pins is large because the input
 registers take their clock late. At the early budget of 0 ps the block's
-own hold slack from these pins is +10.0 ps at FF and +25.2 ps at SS
-(route-08, each corner alone on sign-off's extraction), so your hold paths
+own hold slack from these pins is +11.4 ps at FF and +30.0 ps at SS
+(route-09, sign-off's timing of each corner alone), so your hold paths
 into ``rec_*`` must not rely on more than the constraints grant. The
-``evt_ready`` setup value is large because its worst path, to the enable of
-the event FIFO's read pointer clock gate, carries three hold buffers (about
-230 ps at SS) for the early budget of 0 ps, and that gate takes its clock
-near the root of the mgmt_clk tree; at 1.6 ns outside it still has 994 ps
-of setup slack at SS.
+``evt_ready`` setup value is large because its worst path, to the enable
+of the event FIFO's read pointer clock gate, carries three hold buffers
+(about 230 ps at SS) for the early budget of 0 ps, and that gate takes its
+clock near the root of the mgmt_clk tree. At 1.6 ns outside, that path
+still has 994 ps of setup slack at SS (route-09).
 
-Hold inside the block is not in the timing models. At FF the block meets
-it with +1.2 ps beyond the 8 ps hold uncertainty. 26 endpoints have less
-than 6 ps: 21 write-data pins of the event FIFO's macro, 3 scan inputs
-and 2 other register inputs (route-08, one session at FF on sign-off's
-extraction; record eco-02). No flat timing of a top with this block was
-run. If you time the copies flat, check these endpoints first, and expect
-their slack to depend on the slew and extraction that your top gives the
-block's clock pins.
+Hold inside the block is not in the timing models. Instead, the block
+leaves a margin for your top. Every endpoint of the block keeps at least
+6 ps of hold slack beyond the 8 ps hold uncertainty, in both modes at SS,
+TT and FF. Mojarra-DCE specification, section Timing budgets, derives this
+margin from flat timing, which has read hold inside a block 4 to 6 ps
+worse than the block's own timing. The flow's last timing fails below it.
+In run route-09, with each corner and mode timed in a session of its own
+on sign-off's extraction, the worst figures are the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 52 20
+
+   * - corner
+     - worst hold slack
+     - endpoint
+     - run
+   * - SS
+     - +22.0 ps
+     - scan input of ``u_server_table.g_parents[16].entry[1][14]``, from
+       ``scan_in[3]``
+     - route-09
+   * - TT
+     - +16.2 ps
+     - the same
+     - route-09
+   * - FF
+     - +9.8 ps
+     - D input of ``u_ingress.g_register[5].group_q[57]``
+     - route-09
+
+At FF, 30 endpoints have less than 11 ps: 13 write-data pins of the
+macros (12 of state macros and 1 of the event FIFO's), 12 scan inputs
+(one of them from ``scan_in[3]``) and 5 other register inputs. The least
+on mgmt_clk is +10.9 ps, at the scan input of
+``u_event_fifo.skid_data[38]`` (route-09, sign-off at FF). No flat timing
+of a top with this block was run. If you time the copies flat, check these
+endpoints first, and expect their slack to depend on the slew and
+extraction that your top gives the block's clock pins.
 
 Timing models
 -------------
@@ -505,42 +539,42 @@ faster or asks for less than the block.
      - FF, with derates
    * - setup (284)
      - 0.00 ps
-     - +6.7 to +22.9 ps
+     - +6.7 to +23.1 ps
      - 0.00 ps
      - +4.0 to +14.3 ps
    * - hold (282)
      - 0.00 ps
-     - +11.7 to +23.5 ps
+     - +11.7 to +23.4 ps
      - 0.00 ps
      - +6.7 to +14.5 ps
    * - earliest clock (4)
      - 0.00 ps
-     - -13.3 to -5.6 ps
+     - -13.2 to -5.6 ps
      - 0.00 ps
-     - -7.9 to -3.4 ps
+     - -7.8 to -3.4 ps
    * - latest clock (4)
      - 0.00 ps
-     - +6.8 to +17.0 ps
+     - +6.8 to +17.1 ps
      - 0.00 ps
      - +4.0 to +10.5 ps
    * - clock to output, 5 fF outside (328)
-     - +0.25 to +6.49 ps
-     - +12.0 to +31.6 ps
-     - +0.24 to +8.65 ps
-     - +6.9 to +23.0 ps
+     - +0.25 to +10.29 ps
+     - +12.0 to +35.3 ps
+     - +0.24 to +11.79 ps
+     - +6.9 to +28.0 ps
    * - clock to output, nothing outside (328)
      - 0.00 ps
      -
      - 0.00 ps
      -
 
-All figures in this table are from the view check of run route-08. The setup and hold values
+All figures in this table are from the view check of run route-09. The setup and hold values
 and the clock tree arcs are written by the same timer at the same ideal
 edge, so they agree with the block to their printed digits.
 
 The models were written with nothing outside the outputs. A clock-to-output
 table is indexed by the total capacitance on the pin, which is the pin's
-capacitance in the model (the block's own wire, for example 18.87 fF on
+capacitance in the model (the block's own wire, for example 23.22 fF on
 ``rec_ready`` at SS) plus your load. With your load at 0 the table gives the
 block's arrival exactly. For a load outside, the table grows only by the
 delay of the block's output buffer into that load, as if the load sat on
@@ -559,26 +593,26 @@ block is later than the model by:
      - FF
      - largest per fF of your load, SS and FF
    * - ``act_*``
-     - +0.2 to +5.7 ps
-     - +0.2 to +7.8 ps
-     - 1.14 ps, 1.57 ps (``act_data[33]``)
+     - +0.2 to +10.3 ps
+     - +0.2 to +11.8 ps
+     - 2.06 ps, 2.36 ps (``act_data[36]``)
    * - ``rec_ready``
-     - +4.4 to +4.6 ps
-     - +5.4 to +5.6 ps
-     - 0.91 ps, 1.12 ps
+     - +3.2 to +3.3 ps
+     - +4.4 to +4.7 ps
+     - 0.66 ps, 0.94 ps
    * - ``evt_valid``, ``evt_data``
      - +0.2 to +0.9 ps
-     - +0.2 to +0.9 ps
+     - +0.2 to +0.8 ps
      - 0.18 ps, 0.17 ps
    * - ``scan_out`` (functional mode)
-     - +1.8 to +6.5 ps
-     - +1.6 to +8.7 ps
-     - 1.30 ps, 1.73 ps (``scan_out[2]``)
+     - +1.4 to +6.5 ps
+     - +1.7 to +8.7 ps
+     - 1.30 ps, 1.74 ps (``scan_out[0]``)
 
-These figures are from the view check of run route-08.
+These figures are from the view check of run route-09.
 In run route-06, on ``rec_ready`` and ``scan_out[0]``, the difference was
 also measured with 10 and 20 fF outside, and it stayed within 10% of the
-figure per fF and never above it; that was not repeated on route-08.
+figure per fF and never above it. That was not repeated on route-09.
 
 The check holds every output table to the block within 2 ps with nothing
 outside. At 5 fF it allows the block to be later than the model by 2 ps
@@ -586,8 +620,9 @@ plus the growth of the block's own delay from the output buffer to the pin
 between no load and 5 fF, measured for each arc, and earlier by no more
 than 2 ps. The bound holds because the buffer sees less of a load behind
 the wire than of one on its pin, so it slows by no more than the table
-says. In route-08 the growth is at most 15.0 ps at SS and 13.9 ps at FF,
-and the measured differences are at most 0.50 and 0.63 of it.
+says. In route-09 the growth is at most 17.3 ps at SS and 15.2 ps at FF,
+and on each arc the measured difference is at most 0.63 of its growth at
+SS and 0.79 at FF.
 
 Two things follow for your own analysis:
 
@@ -602,9 +637,10 @@ Two things follow for your own analysis:
   there, or add the gap to the model as margin.
 - The transition tables give the output buffer's transition at its own
   pin, not the slower one at the block's pin after the wire, and the check
-  does not compare them. On ``scan_out[0]`` at SS with 5 fF outside, the
-  model gives 198 ps for a rising output and the block 343 ps, so your
-  timer sees faster edges on the long outputs than the block drives.
+  does not compare them. In run route-06, on ``scan_out[0]`` at SS with
+  5 fF outside, the model gave 198 ps for a rising output and the block
+  343 ps, so your timer sees faster edges on the long outputs than the
+  block drives. This was not measured again on route-09.
 
 Resets
 ------
@@ -662,32 +698,41 @@ shift, hold ``scan_en`` at 1 and both reset pins high, and run both clocks
 at 100 MHz from one test clock. In functional operation, tie ``scan_en`` to
 0, which the block's functional constraints assume.
 
+The chains follow the clock tree, leaf by leaf, so that most hops join two
+flip-flops on one leaf of the tree and see almost no skew between them
+(Mojarra-DCE specification, section Scan chains).
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 44 28
+   :widths: 12 12 46 14 16
 
    * - chains
      - flops each
-     - clocks
+     - clocks, in shift order
+     - shifted out
      - run
-   * - 0 to 4
+   * - 0, 1, 2 and 4
      - 774
      - core_clk
-     - route-08
-   * - 5 and 7
+     - as shifted in
+     - route-09
+   * - 3
+     - 774
+     - 3 on core_clk, a lock-up latch, 162 on mgmt_clk, a lock-up latch,
+       609 on core_clk
+     - as shifted in
+     - route-09
+   * - 5 to 7
      - 773
      - core_clk
-     - route-08
-   * - 6
-     - 773
-     - 230 on core_clk, a lock-up latch, 162 on mgmt_clk, a lock-up latch,
-       381 on core_clk
-     - route-08
+     - inverted
+     - route-09
 
 A full load takes as many shift cycles as the longest chain has flops. The
 chain list in the hand-off gives every element in shift order with its
 clock, so that your pattern tools can read the chains of all four copies
-from it.
+from it. A shift simulation of every chain on the routed netlist of run
+route-09 passed, with mgmt_clk 2 ns ahead of and behind core_clk.
 
 Keep-outs
 ---------

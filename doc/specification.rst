@@ -572,8 +572,9 @@ Timing budgets
    * - hold at every endpoint
      - 8 ps of uncertainty plus 6 ps left for the top, in both modes at SS,
        TT and FF. A top that times its copies flat gives their clock pins
-       and boundary nets its own slews and wires, and flat timing has read
-       hold inside a block 4 to 6 ps worse than the block's own timing.
+       and boundary nets its own slews and wires, and the sign-off tool's
+       notes on closing (``signoff help closing``) report flat timing that
+       read hold inside a block 4 to 6 ps worse than the block's own.
        Hold repair aims at 10 ps on estimated wires, the timing ECO at
        10 ps on sign-off's extraction, and the flow's last timing fails
        below 6 ps
