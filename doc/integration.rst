@@ -13,12 +13,11 @@ Every figure below comes from the ECO's routed database of run route-09
 and its views, unless the row or sentence names another run. Run route-09
 took the placed database of release 1.0 (commit d2510d9) and ran the flow
 of commit 784d7c2 from the clock tree on. It was not a build from a clean
-checkout. Release 1.1, a ``make signoff`` of a clean checkout of the same
-flow, is to rebuild these figures, and it has not done so yet. The
-repository's README gives the block's sign-off verdict and what is still
-open. Sign-off ran on route-09's database, and every check passed but the
-one that compares its figures with those recorded for release 1.0 (cell
-area and wire length have changed).
+checkout. Release 1.1 (commit 784d7c2, run release-1.1), a ``make
+signoff`` of a clean checkout of the same flow, rebuilt that database, the
+netlist, the LEF, the Liberty files and the chain list byte for byte, and
+signed it off under the release bars. The repository's README gives the
+block's sign-off verdict and what is still open.
 
 Hand-off views
 --------------

@@ -184,6 +184,15 @@ a macro path is an estimate too.
      - 0
      - 0 (router)
      - 55.5%, idle power 13.28%, IR drop 1.36%; sign-off passes all but record
+   * - release-1.1
+     - 784d7c2
+     - make signoff from a clean checkout, then signoff run --release
+     - +65.8 (sign-off)
+     - 0
+     - +9.8 (sign-off, FF)
+     - 0
+     - 0 (router and DRC deck)
+     - 55.5%, idle power 13.28%, IR drop 1.36%; SIGNOFF PASS in both runs
 
 Records
 -------
@@ -252,3 +261,5 @@ Records
   setup at SS, and routes in retries.
 - `route-09 <route-09.rst>`_: the flow with both changes from release 1.0's
   placement to the hand-off views, and its sign-off.
+- `release-1.1 <release-1.1.rst>`_: ``make signoff`` of a clean checkout of
+  commit 784d7c2 and ``signoff run --release``, both SIGNOFF PASS.

@@ -11,36 +11,39 @@ through a two-clock event FIFO.
 
 ![layout](doc/layout.png)
 
-The picture is drawn from the ECO's routed database of run `release-1.0`
-(redrawn from it, it equals the committed picture byte for byte):
+The picture is drawn from the ECO's routed database of run `release-1.1`:
 state slices in grey, two rows of facing pairs with pin channels between
 them; the event FIFO macro in the north-east corner; coloured cells by unit
 where the netlist keeps the unit's name, logic in yellow.
 
-**Release 1.0 is commit d2510d9. It is signed off: SIGNOFF PASS under the
-release bars, and every project check passes (run release-1.0,
-runs/release-1.0.rst).** Build it from that commit; its views are the ones
-committed there.
-
-**Release 1.1 is under way and not yet signed off.** Its flow is commit
-784d7c2:
+**Release 1.1 is commit 784d7c2. It is signed off: SIGNOFF PASS in
+`make signoff` of a clean checkout and under the release bars, and every
+project check passes (run release-1.1, runs/release-1.1.rst).**
 
 - The scan chains are stitched again along the clock tree, leaf by leaf,
   before hold repair (specification, Scan chains; record scan-01). Hold
   buffers on scan hops fell from 2,661 to 93 in the routed block, and all
   hold buffers from 3,361 to 1,261.
-- Every endpoint keeps at least 6 ps of hold beyond the 8 ps uncertainty
-  for the top's flat timing (specification, Timing budgets). The timing
+- Every endpoint keeps at least 6 ps of hold beyond the 8 ps uncertainty,
+  in both modes at SS, TT and FF, for the top's flat timing
+  (specification, Timing budgets): +9.8 ps at FF is the least. The timing
   ECO now times the nets that it changes, aims at 10 ps and keeps 45 ps of
   setup at SS, and its routing reruns on DRT-1231 (record eco-03). The
   flow's last timing fails below 6 ps, and `hold_slack_ns` of at least
   0.006 ns is a goal in signoff/mojarra_dce.toml.
-- Run route-09 ran this flow from release 1.0's placement to the views,
-  which are committed. Its sign-off passed every check but `record`, which
-  compares with release 1.0's figures in runs/signoff.csv (runs/route-09.rst).
-- The release run, `make signoff JOBS=12` of a clean checkout of 784d7c2,
-  has not finished in this commit. Until runs/release-1.1.rst records it,
-  release 1.1 is not signed off.
+- `make signoff JOBS=12` on a clean checkout of 784d7c2 took 162 min 18 s
+  and reported **SIGNOFF PASS** with 28 passed (`lock` not applicable
+  without the locked limits beside the clone, `record` wrote the figures
+  now in runs/signoff.csv). `signoff run signoff/mojarra_dce.toml
+  --release` on its database gave **SIGNOFF PASS** with 30 passed, `lock`,
+  `rebuilt` and `record` among them.
+- The run repeated route-09 byte for byte from the clock tree on: the same
+  databases, the same committed views.
+- signoff/pending has no rows.
+
+**Release 1.0 is commit d2510d9**, signed off the same way (run
+release-1.0, runs/release-1.0.rst). Build it from that commit; its views
+are the ones committed there.
 
 **RTL freeze:** the RTL is frozen at commit bae5bcc. The last change after
 the first freeze (commit 80d17a6) gates each macro's clock with its enable,
@@ -49,40 +52,40 @@ report, a review or a failing test, and is recorded in runs/.
 
 ## Targets and measured results
 
-Figures are from run route-09 (flow of commit 784d7c2, views committed
-there): its sign-off of the ECO's database and its project checks, unless
-the row names release-1.0. Timing figures that include a macro path, power
+Figures are from run release-1.1, `make signoff` of a clean checkout of
+commit 784d7c2: its sign-off of the ECO's database (runs/signoff.csv) and
+its project checks, unless the row says otherwise. Timing figures that include a macro path, power
 and IR drop rest on the macros' typical-only views and stated power, so
 they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk | 943 ps at SS, 0.63 V, 100 C | setup slack +65.8 ps at SS, extracted, sign-off (release 1.0: +57.3 ps) | route-09, 784d7c2 |
-| mgmt_clk | 3.2 ns | met at SS, TT and FF in sign-off | route-09, 784d7c2 |
-| hold, both modes, SS, TT, FF | 8 ps uncertainty plus 6 ps left for the top | +9.8 ps at FF, +16.2 ps at TT, +22.0 ps at SS beyond the uncertainty (release 1.0: +1.2, +3.5, +10.6 ps) | route-09, 784d7c2 |
-| cadence | one record per two cycles | 500 records per 1000 cycles (sign-off goal) | route-09, 784d7c2 |
-| latency | at most 8 cycles | 6 cycles at most | route-09, 784d7c2 |
-| memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | route-09, 784d7c2 |
-| outline | twice as wide as tall, die at most 26,904 um2 | die 229.973 x 116.987 um (26,904 um2), core 225.882 x 112.590 um, set explicitly | route-09, 784d7c2 |
-| utilization | 53% at the start | 55.5% routed (sign-off; release 1.0: 56.3%) | route-09, 784d7c2 |
-| SLVT share | at most 25% of cells | 13.1% at synthesis, 5.8% at the final base database (release 1.0: 5.5%) | route-09, 784d7c2 |
-| size | about 46,000 instances | 31,957 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 35,131 placed, routed (release 1.0: 37,195) | route-09, 784d7c2 |
-| hold buffers | not specified | 1,261 in the routed block, 93 of them on scan hops (release 1.0: 3,361 and 2,661) | route-09, 784d7c2 |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | route-09, 784d7c2 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | route-09, 784d7c2 |
-| idle power | at most 15% of full load | 13.28% (1.1040 of 8.3151 mW standard-cell power at TT, routed SPEF, zero-delay activity): 1.72 points of margin | route-09, 784d7c2 |
-| clock tree | insertion 400 ps, skew 100 ps at SS | core_clk 366.3 ps and 74.6 ps, mgmt_clk 154.0 ps and 22.2 ps (`make clock-tree`, flow SPEF) | route-09, 784d7c2 |
-| port registers | within 5% of the period (47.2 ps) of their mean clock arrival | 38.0 ps at the worst corner (release 1.0: 26.7 ps) | route-09, 784d7c2 |
-| clock-pin slew | at most 60 ps at TT | 23.2 ps | route-09, 784d7c2 |
-| scan | 8 chains, full scan | 8 chains of 773 to 774 flops along the clock tree, 2 lock-up latches; shift simulation passes on the routed netlist | route-09, 784d7c2 |
-| flow against sign-off | the flow's last timing within about 1 ps of sign-off at each corner | equal to the printed 0.1 ps in both modes at SS, TT and FF (`make final-timing`, record hold-01) | route-09, 784d7c2 |
-| static IR drop | at most 3% per rail | 1.36% (9.5 mV) on VDD, fed over the M9 pins | route-09, 784d7c2 |
-| DRC, LVS | clean | 0 router markers; DRC deck clean on the 56 of 276 windows drawn; LVS by connectivity trace passes (the kit has no LVS deck) | route-09, 784d7c2 |
-| power | on the workload | 77.87 mW at TT (70.11 mW of it the macros' stated power) | route-09, 784d7c2 |
-| detailed routing | fits a session | 46 min 52 s on 12 threads beside an 8-thread job, 20,172 s of CPU (release 1.0: 46 min 27 s beside a 4-thread job, 26,217 s) | route-09, 784d7c2 |
-| `make signoff` | from a clean checkout | 183 min 33 s on 12 threads for release 1.0; release 1.1's run has not finished | release-1.0, d2510d9 |
-| hand-off views | built from the signed-off database, checked | views/ (LEF, Liberty at SS, TT, FF, chain list) written by route-09; `[[rebuilt]]` passes on them; view check passes | route-09, 784d7c2 |
-| sign-off | SIGNOFF PASS | route-09: all checks pass but `record` (figures changed from release 1.0's); release 1.0: **SIGNOFF PASS** in both runs | route-09, 784d7c2 |
+| core_clk | 943 ps at SS, 0.63 V, 100 C | setup slack +65.8 ps at SS, extracted, sign-off (release 1.0: +57.3 ps) | release-1.1, 784d7c2 |
+| mgmt_clk | 3.2 ns | met at SS, TT and FF in sign-off | release-1.1, 784d7c2 |
+| hold, both modes, SS, TT, FF | 8 ps uncertainty plus 6 ps left for the top | +9.8 ps at FF, +16.2 ps at TT, +22.0 ps at SS beyond the uncertainty (release 1.0: +1.2, +3.5, +10.6 ps) | release-1.1, 784d7c2 |
+| cadence | one record per two cycles | 500 records per 1000 cycles (sign-off goal) | release-1.1, 784d7c2 |
+| latency | at most 8 cycles | 6 cycles at most | release-1.1, 784d7c2 |
+| memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | release-1.1, 784d7c2 |
+| outline | twice as wide as tall, die at most 26,904 um2 | die 229.973 x 116.987 um (26,904 um2), core 225.882 x 112.590 um, set explicitly | release-1.1, 784d7c2 |
+| utilization | 53% at the start | 55.5% routed (sign-off; release 1.0: 56.3%) | release-1.1, 784d7c2 |
+| SLVT share | at most 25% of cells | 13.1% at synthesis, 5.8% at the final base database (release 1.0: 5.5%) | release-1.1, 784d7c2 |
+| size | about 46,000 instances | 31,957 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 35,131 placed, routed (release 1.0: 37,195) | release-1.1, 784d7c2 |
+| hold buffers | not specified | 1,261 in the routed block, 93 of them on scan hops (release 1.0: 3,361 and 2,661) | release-1.1, 784d7c2 |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.4% of branches | release-1.1, 784d7c2 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | release-1.1, 784d7c2 |
+| idle power | at most 15% of full load | 13.28% (1.1040 of 8.3151 mW standard-cell power at TT, routed SPEF, zero-delay activity): 1.72 points of margin | release-1.1, 784d7c2 |
+| clock tree | insertion 400 ps, skew 100 ps at SS | core_clk 366.3 ps and 74.6 ps, mgmt_clk 154.0 ps and 22.2 ps (`make clock-tree`, flow SPEF) | release-1.1, 784d7c2 |
+| port registers | within 5% of the period (47.2 ps) of their mean clock arrival | 38.0 ps at the worst corner (release 1.0: 26.7 ps) | release-1.1, 784d7c2 |
+| clock-pin slew | at most 60 ps at TT | 23.2 ps | release-1.1, 784d7c2 |
+| scan | 8 chains, full scan | 8 chains of 773 to 774 flops along the clock tree, 2 lock-up latches; shift simulation passes on the routed netlist | release-1.1, 784d7c2 |
+| flow against sign-off | the flow's last timing within about 1 ps of sign-off at each corner | equal to the printed 0.1 ps in both modes at SS, TT and FF (`make final-timing`, record hold-01) | release-1.1, 784d7c2 |
+| static IR drop | at most 3% per rail | 1.36% (9.5 mV) on VDD, fed over the M9 pins | release-1.1, 784d7c2 |
+| DRC, LVS | clean | 0 router markers; DRC deck clean on the 56 of 276 windows drawn; LVS by connectivity trace passes (the kit has no LVS deck) | release-1.1, 784d7c2 |
+| power | on the workload | 77.87 mW at TT (70.11 mW of it the macros' stated power) | release-1.1, 784d7c2 |
+| detailed routing | fits a session | 33 min 14 s on 12 threads alone (release 1.0's database: 42 min 23 s alone in route-08) | release-1.1, 784d7c2 |
+| `make signoff` | from a clean checkout | 162 min 18 s on 12 threads (release 1.0: 183 min 33 s) | release-1.1, 784d7c2 |
+| hand-off views | built from the signed-off database, checked | views/ (LEF, Liberty at SS, TT, FF, chain list) written in route-09 and rebuilt byte for byte; `[[rebuilt]]` passes; view check passes, 902 arcs at SS and at FF | release-1.1, 784d7c2 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 passed in `make signoff` of the clean checkout, 30 passed with `--release` | release-1.1, 784d7c2 |
 
 ## Using the repository
 
@@ -134,11 +137,6 @@ that plants a fault and passes only if the check then fails.
 
 ## Open items
 
-- Release 1.1's run: `make signoff` of a clean checkout of 784d7c2, then
-  `signoff run signoff/mojarra_dce.toml --release` on its database, then
-  runs/signoff.csv from it. Until then runs/signoff.csv holds release 1.0's
-  figures, and `record` fails on route-09's smaller cell area and longer
-  wires.
 - `make ci` takes about 20 minutes, against the 20 minutes aimed at, with
   the same steps since ci-09: 1,253 s in ci-09, 1,106 s in ci-10 (commit
   27dc466, machine idle) and 983 s in ci-11 (commit 6efcf70, beside an
@@ -175,7 +173,7 @@ that plants a fault and passes only if the check then fails.
   counted. In idle only the clocks and the gates' clock pins toggle, so
   glitches add to the full-load figure alone, and the ratio can only fall
   with them: zero-delay activity needs no margin of its own. The 1.72
-  points of margin (route-09, routed) are kept for what the figure does
+  points of margin (release-1.1, routed) are kept for what the figure does
   not cover either: TT only, and the flow's extraction rather than
   sign-off's.
 - Sign-off's power, IR drop and every timing path through a macro rest on
@@ -190,7 +188,8 @@ that plants a fault and passes only if the check then fails.
   read 4.1 and 4.2 ps worse routed, on clock wires that the router moved
   (record eco-03). The 10 ps hold margin covers that.
 - The ECO's rerun on DRT-1231 was never exercised by a real DRT-1231:
-  neither ECO routing of record eco-03 or route-09 met one.
+  none of the ECO routings of record eco-03, route-09 and release-1.1
+  met one.
 - About 700 of the remaining hold buffers sit between a register and an
   inverter that drives both a macro's write-data pin and the merge logic,
   so they also delay and toggle the functional path. Their cause is the
@@ -199,7 +198,7 @@ that plants a fault and passes only if the check then fails.
 - With the restitched chains the core_clk port registers lie up to 38.0 ps
   from their mean arrival (limit 47.2 ps), against 26.7 ps in release 1.0,
   and standard-cell power at full load rose by 0.13%. Neither was traced
-  to a cause (record route-09).
+  to a cause (records route-09 and release-1.1).
 - The hand-off models put the outside load on each output's driver, so the
   top reads clock-to-output up to about 2 ps per fF of outside load early
   (doc/integration.rst); the view check allows for it.
