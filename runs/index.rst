@@ -263,3 +263,4 @@ Records
   placement to the hand-off views, and its sign-off.
 - `release-1.1 <release-1.1.rst>`_: ``make signoff`` of a clean checkout of
   commit 784d7c2 and ``signoff run --release``, both SIGNOFF PASS.
+- `ci-12 <ci-12.rst>`_: the landing check of the release 1.1 records.

@@ -140,7 +140,8 @@ that plants a fault and passes only if the check then fails.
 - `make ci` takes about 20 minutes, against the 20 minutes aimed at, with
   the same steps since ci-09: 1,253 s in ci-09, 1,106 s in ci-10 (commit
   27dc466, machine idle) and 983 s in ci-11 (commit 6efcf70, beside an
-  8-thread experiment). The landing run of the last stop took 1,135 s.
+  8-thread experiment). The landing run of the last stop took 1,135 s,
+  and ci-12 (commit 0ceb5d4, machine idle) 1,207 s.
   - The flow through global placement (899 to 1,147 s) is the critical
     path.
   - Its global placement stage takes 11 to 12 minutes. About 6 of those
