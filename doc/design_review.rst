@@ -147,3 +147,115 @@ already handled by the design, and their tests pass on it unchanged.
        that only port cycles count.
      - ``+test=degrade``: the DEGTHR-th errored block one cycle before
        ``rec_second`` and in its cycle, at four cycle parities
+
+Incoming alignment error change
+-------------------------------
+
+The incoming alignment error change of the ``iae`` build was reviewed by
+the same method before its ECO, against the interface section that
+specifies it and the RTL patch in eco/iae. The patched RTL gave the
+counting, masking and output that the section's rules state in every case
+worked through it. Rows I1 to I6 are gaps and contradictions in the text.
+Row I7 is a fault of the base RTL that the patched testbench found
+afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - Release 1.1 ties ``act_data[95:88]`` low with tie cells, and its
+       chain list holds ``act_group`` bits 0 to 39 of the upper output
+       group only. The ``iae`` build therefore adds six flip-flops for
+       ``act_data[93:88]``. The scan section says that every flip-flop
+       but the four synchronizer flops shifts in a chain, and the ``iae``
+       section of the interface says nothing of these six, so the chain
+       list of the build cannot be checked against the page.
+     - moderate
+     - The ``iae`` section states that the six cIAE flip-flops are scan
+       flip-flops stitched into the chains, and that the build's chain
+       list names them. If the ECO leaves them out, the section states
+       that exception instead.
+     - ``make scan-shift`` on the routed database of the ``iae`` build,
+       and its chain list
+   * - I2
+     - TCM1 is in IAE. Two records with STAT 001 arrive, then
+       ``rec_second``, then a third 001 record with a BIP-8 count of 2,
+       which ends IAE as the first record after the boundary. The case
+       row for a boundary during IAE starts the new count at 0. The row
+       for the record that ends IAE, the rule above the table and the RTL
+       start it at 1.
+     - minor
+     - The boundary row applies when the first record after the boundary
+       is still in IAE. A new row says that a first record after a
+       boundary that ends IAE starts the new count at its own errored
+       block.
+     - ``+test=iae``, cases iae_second and iae_leave, with the ending
+       record first after a boundary
+   * - I3
+     - TCM2 has rank 0, mode 2, accepted STAT 010 and a trail trace that
+       differs from its expected signature, with detection enabled. TCM1
+       has rank 1 and is in IAE. At position 31, dTIM of TCM2 becomes 1,
+       so TCM2 has ``own_fail``, its aTSF rises and cIAE of TCM1 (bit 88)
+       falls to 0. The correlation table gives this outcome, but the
+       sentence "a level in IAE masks no other level" denies it.
+     - minor
+     - The sentence reads "dIAE adds no term to ``own_fail``, so IAE alone
+       never masks another level. A level in IAE still masks through
+       dTIM when its mode is not 3."
+     - ``+test=iae``, case iae_mask_enclosing, with dTIM on an enclosing
+       level in IAE
+   * - I4
+     - dDEG of TCM1 is 1, with DEGTHR 1 and DEGM 2. Every record is
+       errored, and IAE is accepted at the first record after a boundary.
+       The next two seconds close with a count of 0 and are good, so dDEG
+       returns to 0 at the first record after the second of them, and
+       cDEG, aTSD and a type 0 event follow. The text says that IAE adds
+       nothing to aTSD and never says that IAE can end dDEG.
+     - minor
+     - A case row says that with dDEG at 1, each second spent wholly in
+       IAE is good, so dDEG returns to 0 after DEGM such seconds, and
+       cDEG and aTSD with it. The aTSD sentence says that IAE reaches
+       dDEG, cDEG and aTSD only through the count.
+     - ``+test=iae``, case iae_degrade
+   * - I5
+     - The parent of a context has a server-fail flag set, so the child's
+       ``tsf_in`` is 1. The child's TCM1 accepts STAT 010. The first case
+       row says "dIAE is 1 in its own output", but no output carries
+       dIAE, and ``act_data[88]`` is 0.
+     - minor
+     - The case rows give the outcome at the port, as cIAE with
+       ``tsf_in`` 0, and the section says that dIAE is seen at no port.
+     - ``+test=iae``, cases iae_accept, iae_same_record and
+       iae_mask_parent
+   * - I6
+     - 010 is accepted on TCM1, and records with STAT 001, 011 and 001
+       follow. That is a third other STAT in a row, which the case row
+       gives as the end of IAE. The persistence rule replaces the
+       candidate at each record, so IAE goes on and the blocks are not
+       counted, as the RTL does.
+     - minor
+     - The row reads "the third record in a row with the same STAT other
+       than 010".
+     - ``+test=iae``, cases iae_candidate and iae_leave
+   * - I7
+     - Found by the patched testbench, not by the review. A context entry
+       read (select 12) of context 140 is followed two cycles later by a
+       level provisioning write to context 141, never written before. The
+       read returns bit ``[0]`` at 0, where context 140 has been written.
+       The RTL loads the written flag from the arriving context at every
+       edge, and the entry read takes it in M, when the input register
+       already holds the next packet. Releases 1.0 and 1.1 have this
+       fault, and their testbench never reads an entry just before a
+       packet to a context with the other flag value.
+     - major
+     - The ``iae`` build loads the flag only at its packet's read edge,
+       as the word selects are loaded (eco/iae/rtl-written-flag.patch),
+       and the interface's ``iae`` section states the correction.
+       Releases 1.0 and 1.1 keep the fault, which the README lists.
+     - ``+test=iae``, cases iae_self_parent and iae_entry_read

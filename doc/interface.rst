@@ -326,6 +326,9 @@ Defect and action record (``act_kind`` 0)
      - aSSF of the context
    * - ``[87]``
      - aAIS of the context
+   * - ``[87+i]``
+     - ``iae`` build only: cIAE of TCM level ``i`` (1 to 6), see
+       `Incoming alignment error (iae build)`_; 0 in the base build
 
 Read response (``act_kind`` 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,6 +463,107 @@ rank) inwards. Two TCM levels with the same rank do not enclose each other.
 The PM level is inside every TCM level. A context may name itself or a
 context that names it as parent; its flags then act as written above, one
 record late.
+
+Incoming alignment error (iae build)
+------------------------------------
+
+This section holds for the ``iae`` build only, which is release 1.1's
+routed block with a functional ECO. The base build has none of it. For
+TCM level ``i`` (1 to 6) of an overhead record, everything below reads the
+level's fields of the state word as that record updates them, the same
+word from which the other raw defects are taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - term
+     - definition
+   * - dIAE
+     - the level's accepted STAT is 010 and its mode is not 0
+   * - cIAE
+     - dIAE and not ``tsf_in``, in ``act_data[87+i]``
+
+dIAE is seen at no port: the outcomes below are given as cIAE, which
+equals dIAE while ``tsf_in`` of the level is 0. The six cIAE bits leave
+from six output flip-flops of their own, which are scan flip-flops in the
+chains like every other output flip-flop, and the build's chain list names
+them.
+
+While the level's accepted STAT is 010, in any mode, the record's errored
+block is not counted for that level. At a record that is not the first of
+its context after a second boundary, the count keeps its value. At the
+first record after a boundary, the previous second is closed from the
+count as it stands, by the rules of `Degraded signal`_, and the new count
+starts at 0 instead of at the record's errored block. A second in which
+every record of the context was in IAE therefore closes with a count of 0,
+which is a good second. The PM level has no dIAE, and STAT 010 on PM is an
+ordinary value for PM: its errored blocks are counted.
+
+dIAE adds no term to ``own_fail``, the server-fail flag, aTSF, aBDI,
+aSSF or aAIS, so IAE alone never masks another level; a level in IAE still
+masks through dTIM when its mode is not 3, as `Correlation and consequent
+actions`_ states. IAE reaches dDEG, cDEG and aTSD only through the count:
+a second spent wholly in IAE closes with a count of 0, which is a good
+second, so with dDEG at 1 such seconds can end dDEG, and cDEG, aTSD and
+the type 0 event of that change follow by their own rules. The state word and
+its layout are unchanged, so a state read shows IAE only as the accepted
+STAT of the level. Events are unchanged: they carry the seven raw defects
+of each level, and a record whose only change is dIAE makes no type 0
+event. Read responses keep ``act_data[95:80]`` at 0. Latency and cadence
+are those of the base build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - the record whose STAT 010 is accepted (its third in a row), with
+       ``tsf_in`` 0
+     - cIAE is 1 in its own output, and its own errored block is not
+       counted
+   * - the record that ends IAE (the third record in a row with the same
+       STAT other than 010)
+     - cIAE is 0 in its own output, and its own errored block is counted
+   * - a record with a STAT other than 010 while 010 is accepted, before
+       the new value is accepted
+     - still IAE: cIAE is 1 (with ``tsf_in`` 0) and the errored block is
+       not counted
+   * - a second boundary during IAE, with the first record after it
+       still in IAE
+     - that record closes the second from the count of that second's
+       records that were not in IAE, and the new count starts at 0
+   * - a second boundary during IAE, with the first record after it
+       ending IAE
+     - that record closes the second the same way, and the new count
+       starts at its own errored block
+   * - mode 0 during IAE
+     - dIAE and cIAE read 0, and the errored blocks are still not counted
+   * - level provisioning write with ``clear``, or a context reset
+     - the accepted STAT returns to 000, which ends IAE; STAT 010 is
+       accepted again at the third record in a row that carries it
+   * - level provisioning write without ``clear``
+     - the accepted STAT is kept, so IAE goes on with the new mode
+   * - TCM level ``j`` with a lower rank is operational and has
+       ``own_fail``
+     - cIAE of level ``i`` is 0 while dIAE stays 1
+   * - dDEG at 1 and whole seconds in IAE
+     - each such second is good, so dDEG returns to 0 after DEGM of
+       them, and cDEG and aTSD with it
+   * - a context that names itself or its child as parent
+     - ``tsf_in`` follows the flags as written in `Correlation and
+       consequent actions`_, one record late; IAE alone never sets a
+       server-fail flag, so it never masks itself
+   * - read request
+     - unchanged, and its output has ``act_data[93:88]`` at 0
+
+The ``iae`` build also corrects the context entry read (select 12) of
+releases 1.0 and 1.1. There, bit ``[0]`` (written since the last reset or
+context reset) could come from the context of the packet that follows the
+read request within two cycles, instead of from the context read. In the
+``iae`` build bit ``[0]`` is that of the context read, as `Read request`_
+states, whatever packet follows.
 
 Events
 ------
