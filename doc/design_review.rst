@@ -208,8 +208,8 @@ afterwards.
      - The sentence reads "dIAE adds no term to ``own_fail``, so IAE alone
        never masks another level. A level in IAE still masks through
        dTIM when its mode is not 3."
-     - ``+test=iae``, case iae_mask_enclosing, with dTIM on an enclosing
-       level in IAE
+     - ``+test=iae``, cases iae_mask_enclosing, with dTIM on an
+       enclosing level in IAE, and iae_own_tim
    * - I4
      - dDEG of TCM1 is 1, with DEGTHR 1 and DEGM 2. Every record is
        errored, and IAE is accepted at the first record after a boundary.
@@ -250,12 +250,16 @@ afterwards.
        read returns bit ``[0]`` at 0, where context 140 has been written.
        The RTL loads the written flag from the arriving context at every
        edge, and the entry read takes it in M, when the input register
-       already holds the next packet. Releases 1.0 and 1.1 have this
-       fault, and their testbench never reads an entry just before a
-       packet to a context with the other flag value.
+       already holds the next packet two cycles behind the read. Releases
+       1.0 and 1.1 have this fault. Their testbench makes the sequence in
+       ``+test=suppress`` (a context reset, an entry read, then a parent
+       write to another context), but their model accepts either value of
+       bit ``[0]`` after a context reset, so the fault passed.
      - major
      - The ``iae`` build loads the flag only at its packet's read edge,
        as the word selects are loaded (eco/iae/rtl-written-flag.patch),
        and the interface's ``iae`` section states the correction.
        Releases 1.0 and 1.1 keep the fault, which the README lists.
-     - ``+test=iae``, cases iae_self_parent and iae_entry_read
+     - ``+test=iae``, cases iae_self_parent and iae_entry_read, and
+       ``+test=suppress`` with the patched model, which takes bit ``[0]``
+       exactly

@@ -563,7 +563,11 @@ releases 1.0 and 1.1. There, bit ``[0]`` (written since the last reset or
 context reset) could come from the context of the packet that follows the
 read request within two cycles, instead of from the context read. In the
 ``iae`` build bit ``[0]`` is that of the context read, as `Read request`_
-states, whatever packet follows.
+states, whatever packet follows. A record, a level provisioning write or a
+parent write to the context sets the flag, and a reset or a context reset
+clears it. Reads, profile writes and refused or discarded packets leave it
+as it is. The model of the ``iae`` build takes the flag exactly, where the
+base build's model accepts either value after a context reset.
 
 Events
 ------
