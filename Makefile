@@ -14,6 +14,20 @@ all: bench
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# Patched copies of the RTL, model and testbench for the iae ECO
+IAE_CONFIG := signoff/mojarra_dce_iae.toml
+IAE_SOURCES := build/iae/src
+.PHONY: iae-sources iae-bench
+iae-sources:
+	rm -rf $(IAE_SOURCES)
+	mkdir -p $(IAE_SOURCES)
+	cp -r rtl model tb $(IAE_SOURCES)/
+	for patch in eco/iae/*.patch; do echo "iae-sources: applying $$patch"; patch -p1 -d $(IAE_SOURCES) --no-backup-if-mismatch < $$patch || exit 1; done
+
+# Patched RTL bench as sign-off runs it
+iae-bench: iae-sources
+	signoff run $(IAE_CONFIG) --only lock,design,bench --out build/signoff/iae_bench
+
 # landing checks
 ci:
 	bash scripts/ci.sh
@@ -23,6 +37,7 @@ lock:
 
 include flow/flow.mk
 include flow/views.mk
+include flow/iae.mk
 
 # Redraw the layout picture from the placed database
 LAYOUT_ODB ?= build/flow/results/asap7/mojarra_dce/base/3_3_place_gp.odb
@@ -90,4 +105,25 @@ signoff:
 	$(MAKE) reset-probe || status=1; \
 	$(MAKE) idle-power || status=1; \
 	$(MAKE) clock-tree || status=1; \
+	$(MAKE) iae-signoff JOBS=$(JOBS) || status=1; \
+	exit $$status
+
+# The iae ECO on release 1.1's database, its views, its sign-off and the project's own checks
+IAE_FINAL = $(FULL_WORK)/results/asap7/mojarra_dce/iae
+IAE_HANDOFF = $(FULL_WORK)/handoff_iae
+IAE_CHECKS = env MOJARRA_DESIGN=designs/mojarra_dce_iae.json MOJARRA_CHECK_ROOT=build/iae_checks
+.PHONY: iae-signoff
+iae-signoff:
+	$(MAKE) iae-eco FLOW_WORK=$(FULL_WORK) FLOW_CORES=$(JOBS)
+	$(MAKE) handoff FLOW_WORK=$(FULL_WORK) FLOW_VARIANT=iae HANDOFF_DIR=$(IAE_HANDOFF)
+	status=0; \
+	$(MAKE) iae-final-timing FLOW_WORK=$(FULL_WORK) || status=1; \
+	signoff run $(IAE_CONFIG) -D flow_work=$(FULL_WORK) --out build/signoff/iae -j $(JOBS) --record || status=1; \
+	$(MAKE) view-check VIEW_HANDOFF_DIR=$(IAE_HANDOFF) VIEW_RESULTS=$(IAE_FINAL) VIEW_WORK=build/iae_checks/view_check || status=1; \
+	$(IAE_CHECKS) $(MAKE) four-state || status=1; \
+	$(IAE_CHECKS) $(MAKE) scan-shift SCAN_ODB=$(IAE_FINAL)/6_final.odb || status=1; \
+	$(IAE_CHECKS) $(MAKE) reset-probe || status=1; \
+	$(IAE_CHECKS) $(MAKE) idle-power POWER_ODB=$(IAE_FINAL)/6_final.odb POWER_SPEF=$(IAE_FINAL)/6_final.spef || status=1; \
+	$(IAE_CHECKS) $(MAKE) clock-tree CLOCK_ODB=$(IAE_FINAL)/6_final.odb CLOCK_SPEF=$(IAE_FINAL)/6_final.spef || status=1; \
+	$(MAKE) iae-vt FLOW_WORK=$(FULL_WORK) || status=1; \
 	exit $$status

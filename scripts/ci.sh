@@ -63,6 +63,9 @@ groups=()
   step "reset handshake flops change only on their own clock edge" make reset-probe
   step "sign-off lock, design, bench, coverage, mutants" \
     signoff run $config --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
+  step "iae ECO: patched sources" make iae-sources
+  step "iae ECO: sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/mojarra_dce_iae.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_iae
 ) &
 groups+=($!)
 

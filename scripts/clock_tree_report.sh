@@ -30,8 +30,8 @@ for argument in "$@"; do
   esac
 done
 [ -n "$database" ] || fail "no database given (usage: $0 [--selftest] database.odb [parasitics.spef])"
-work="build/clock_tree"
-[ "$mode" = "selftest" ] && work="build/clock_tree/selftest"
+work="${MOJARRA_CHECK_ROOT:-build}/clock_tree"
+[ "$mode" = "selftest" ] && work="$work/selftest"
 
 # Check the tools and inputs
 command -v openroad >/dev/null || fail "openroad not found"

@@ -5,8 +5,9 @@ set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 mode="${1:-check}"
-work="build/four_state"
-[ "$mode" = "--selftest" ] && work="build/four_state/selftest"
+design="${MOJARRA_DESIGN:-design.json}"
+work="${MOJARRA_CHECK_ROOT:-build}/four_state"
+[ "$mode" = "--selftest" ] && work="$work/selftest"
 
 fail() {
   echo "four_state_sim: FAIL $*"
@@ -19,9 +20,9 @@ command -v vvp >/dev/null || fail "vvp not found"
 command -v python3 >/dev/null || fail "python3 not found"
 
 # Read the source list of the design
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read design.json"
-[ "${#files[@]}" -gt 0 ] || fail "design.json lists no files"
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read $design"
+[ "${#files[@]}" -gt 0 ] || fail "$design lists no files"
 mkdir -p "$work"
 
 # Patch a copy of the RTL for the self-test

@@ -30,10 +30,11 @@ for argument in "$@"; do
   esac
 done
 [ -n "$database" ] || fail "no database given (usage: $0 [--selftest] database.odb [parasitics.spef])"
-work="build/idle_power"
-[ "$mode" = "selftest" ] && work="build/idle_power/selftest"
-simulator="build/idle_power/obj"
-check_work="build/idle_power"
+design="${MOJARRA_DESIGN:-design.json}"
+check_work="${MOJARRA_CHECK_ROOT:-build}/idle_power"
+work="$check_work"
+[ "$mode" = "selftest" ] && work="$check_work/selftest"
+simulator="$check_work/obj"
 limit_percent=15
 window_cycles=3000
 
@@ -45,11 +46,11 @@ done
 [ -z "$spef" ] || [ -f "$spef" ] || fail "parasitics $spef not found"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -f build/platform/asap7/setRC.tcl ] || fail "platform copy build/platform/asap7 not found (make platform)"
-mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
-  || fail "cannot read the bench list of design.json"
-bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') \
-  || fail "cannot read the bench top of design.json"
-[ "${#bench_files[@]}" -gt 0 ] || fail "design.json lists no bench files"
+mapfile -t bench_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+  || fail "cannot read the bench list of $design"
+bench_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design") \
+  || fail "cannot read the bench top of $design"
+[ "${#bench_files[@]}" -gt 0 ] || fail "$design lists no bench files"
 for file in "${bench_files[@]}"; do
   [ -f "$file" ] || fail "bench file $file not found"
 done

@@ -20,7 +20,8 @@ case "${1:-}" in
   "") ;;
   *) fail "unknown option $1 (usage: $0 [--selftest])" ;;
 esac
-work="build/reset_probe/$mode"
+design="${MOJARRA_DESIGN:-design.json}"
+work="${MOJARRA_CHECK_ROOT:-build}/reset_probe/$mode"
 
 # Check the tools
 for tool in verilator python3 make; do
@@ -33,11 +34,13 @@ start=$SECONDS
 # Copy the RTL
 # The bench's handshake probes name flops inside the event FIFO, which the
 # sign-off bench may not do, so they are built here with DCE_TB_FIFO_PROBES.
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  || fail "cannot read design.json"
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
+  || fail "cannot read $design"
 for file in $files; do
   cp "$file" "$work/rtl/" || fail "cannot copy $file"
 done
+bench_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design") \
+  || fail "cannot read the bench list of $design"
 
 # Plant the fault for the self-test
 if [ "$mode" = "selftest" ]; then
@@ -66,7 +69,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   -DDCE_TB_FIFO_PROBES --top-module mojarra_dce_tb --Mdir "$work/obj" -o bench -j 4 \
   --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   $rtl sim/fakeram_256x64.v sim/fakeregfile_64x64.v tests/four_state/icg_model.v \
-  model/dce_model_pkg.sv tb/mojarra_dce_tb.sv > "$work/build.log" 2>&1 \
+  $bench_files > "$work/build.log" 2>&1 \
   || fail "Verilator could not build the bench (see $work/build.log)"
 
 # Run both reset tests

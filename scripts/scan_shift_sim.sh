@@ -23,8 +23,8 @@ for argument in "$@"; do
   esac
 done
 chain_list="$(dirname "$database")/scan_chains.txt"
-work="build/scan_shift"
-[ "$mode" = "selftest" ] && work="build/scan_shift_selftest"
+work="${MOJARRA_CHECK_ROOT:-build}/scan_shift"
+[ "$mode" = "selftest" ] && work="${MOJARRA_CHECK_ROOT:-build}/scan_shift_selftest"
 
 # Check the tools and inputs
 for tool in openroad yosys iverilog vvp; do

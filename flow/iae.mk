@@ -1,0 +1,71 @@
+# Mojarra-DCE incoming alignment error ECO on release 1.1's routed block
+
+IAE_START = $(FLOW_WORK)/results/asap7/mojarra_dce/eco
+IAE_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce/iae
+IAE_LOGS = $(FLOW_WORK)/logs/asap7/mojarra_dce/iae
+IAE_WORK = $(FLOW_WORK)/iae_eco
+IAE_START_PARASITICS = $(FLOW_WORK)/iae_start_parasitics
+# Setup repair aims above the +45 ps goal at SS, since the default 5 ps margin of the timing ECO
+# left the patched block at +5.6 ps (record eco-iae-02)
+IAE_SETUP_MARGIN ?= 50
+IAE_HOLD_MARGIN ?= 10
+IAE_SETUP_GUARD ?= 45
+IAE_CONE_LIBS = $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*
+IAE_NETLIST = env FLOW_PLATFORM=$(FLOW_PLATFORM) openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/iae_netlist.tcl
+
+.PHONY: iae-synth iae-patch iae-patch-selftest iae-eco iae-route iae-final-timing iae-vt
+
+# Synthesize the patched RTL with the frozen synthesis script
+iae-synth:
+	$(MAKE) -C $(FLOW_ROOT) iae-sources
+	$(MAKE) synth FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=iae FLOW_CORES=$(FLOW_CORES) \
+	  FLOW_VERILOG="$$(ls $(FLOW_ROOT)/$(IAE_SOURCES)/rtl/*.sv | sort | tr '\n' ' ')"
+
+# List both netlists and compute the functional patch from the changed registers' cones
+iae-patch: iae-synth
+	mkdir -p $(IAE_WORK)
+	IAE_ODB=$(IAE_START)/6_final.odb IAE_LISTING=$(IAE_WORK)/start.txt $(IAE_NETLIST)
+	IAE_NETLIST=$(IAE_RESULTS)/1_2_yosys.v IAE_LISTING=$(IAE_WORK)/new.txt $(IAE_NETLIST)
+	python3 $(FLOW_ROOT)/flow/iae_cones.py --start $(IAE_WORK)/start.txt --new $(IAE_WORK)/new.txt \
+	  --liberty $(IAE_CONE_LIBS) --patch $(IAE_WORK)/iae.patch --work $(IAE_WORK) 2>&1 | tee $(IAE_WORK)/iae_cones.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Show that the proofs of the patch refuse nets taken from the wrong place
+iae-patch-selftest:
+	mkdir -p $(IAE_WORK)/selftest
+	python3 $(FLOW_ROOT)/flow/iae_cones.py --start $(IAE_WORK)/start.txt --new $(IAE_WORK)/new.txt \
+	  --liberty $(IAE_CONE_LIBS) --patch $(IAE_WORK)/selftest/iae.patch --work $(IAE_WORK)/selftest --selftest
+
+# Apply the patch on the start database, place, stitch and repair, with sign-off's parasitics of the start
+iae-eco: iae-patch
+	mkdir -p $(IAE_RESULTS) $(IAE_LOGS)
+	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=eco \
+	  --out $(IAE_START_PARASITICS) -j 3
+	env IAE_START=$(IAE_START) IAE_RESULTS=$(IAE_RESULTS) IAE_PATCH=$(IAE_WORK)/iae.patch \
+	  ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" ECO_FAST_LIBS="$(FLOW_FF_LIBS)" ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_SPEF_DIR=$(IAE_START_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(IAE_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(IAE_HOLD_MARGIN) ECO_SETUP_GUARD=$(IAE_SETUP_GUARD) \
+	  MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/iae_eco.tcl 2>&1 | tee $(IAE_LOGS)/6_0_iae_eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) iae-route FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES)
+
+# Route the changed nets incrementally and fill, as the timing ECO does, then the flow's final report and GDS
+iae-route:
+	rm -f $(IAE_LOGS)/6_0_iae_route.log; status=2; \
+	while [ $$status -eq 2 ]; do \
+	  env ECO_RESULTS=$(IAE_RESULTS) ECO_THREADS=$(FLOW_CORES) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco_route.tcl 2>&1 \
+	    | tee -a $(IAE_LOGS)/6_0_iae_route.log; status=$${PIPESTATUS[0]}; \
+	done; test $$status -eq 0
+	$(FLOW_ORFS) FLOW_VARIANT=iae do-6_final.sdc do-6_report do-gds
+
+# The flow's last timing of the iae variant, in a folder of its own
+iae-final-timing:
+	$(MAKE) final-timing FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=iae FINAL_TIMING=$(FLOW_WORK)/final_timing_iae
+
+# SLVT share of the routed iae database
+iae-vt:
+	$(MAKE) FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=iae FLOW_CORES=4 iae-vt-run
+
+.PHONY: iae-vt-run
+iae-vt-run:
+	FLOW_STAGE=final $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_vt.tcl
