@@ -9,6 +9,10 @@ IAE_START_PARASITICS = $(FLOW_WORK)/iae_start_parasitics
 # left the patched block at +5.6 ps (record eco-iae-02)
 IAE_SETUP_MARGIN ?= 50
 IAE_HOLD_MARGIN ?= 10
+# New cells are placed by incremental global placement at this target density, and padded by a
+# site on each side when legalised (record eco-iae-02)
+IAE_DENSITY ?= 0.6
+IAE_PADDING ?= 1
 IAE_SETUP_GUARD ?= 45
 IAE_CONE_LIBS = $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*
 IAE_NETLIST = env FLOW_PLATFORM=$(FLOW_PLATFORM) openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/iae_netlist.tcl
@@ -45,6 +49,7 @@ iae-eco: iae-patch
 	  ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" ECO_FAST_LIBS="$(FLOW_FF_LIBS)" ECO_DONT_USE="$(FLOW_DONT_USE)" \
 	  ECO_SPEF_DIR=$(IAE_START_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(IAE_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(IAE_HOLD_MARGIN) ECO_SETUP_GUARD=$(IAE_SETUP_GUARD) \
+	  IAE_DENSITY=$(IAE_DENSITY) IAE_PADDING=$(IAE_PADDING) \
 	  MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/iae_eco.tcl 2>&1 | tee $(IAE_LOGS)/6_0_iae_eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) iae-route FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES)

@@ -240,33 +240,19 @@ while {[llength $queue]} {
 puts "iae-eco: removed [llength $removed] gates left driving nothing"
 foreach item $removed { puts "iae-eco:   removed $item" }
 
-# Place each new cell at the centre of the placed pins on its nets, in a few rounds
-for {set round 0} {$round < 4} {incr round} {
-  foreach inst $new_insts {
-    if {[$inst getPlacementStatus] eq "PLACED" && $round > 0 && [string match iae_output_buffer_* [$inst getName]]} continue
-    set sx 0.0
-    set sy 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
-        lassign [$neighbour getLocation] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-        incr count
-      }
-    }
-    if {$count > 0} {
-      $inst setLocation [expr {round($sx / $count)}] [expr {round($sy / $count)}]
-      $inst setPlacementStatus PLACED
-    }
+# Place the new cells by global placement around the held start cells
+# Placed at the centres of their pins and legalised, the cones' cells piled up about 120 to a
+# 10 um square, and detailed routing around those piles stalled near 1,800 violations (record
+# eco-iae-02). Incremental global placement spreads them by density and keeps every locked cell.
+foreach inst $new_insts { $inst setPlacementStatus NONE }
+global_placement -incremental -density $::env(IAE_DENSITY) -skip_io
+foreach inst [$block getInsts] {
+  if {[dict exists $masters_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 foreach inst $new_insts {
-  if {[$inst getPlacementStatus] eq "NONE"} { utl::error FLW 967 "New cell [$inst getName] has no placed neighbour" }
+  if {[$inst getPlacementStatus] eq "NONE"} { utl::error FLW 967 "New cell [$inst getName] was not placed" }
 }
 
 # Hang each new register on the clock leaf of its group's clock gate, next to the nearest flop there
@@ -482,7 +468,12 @@ puts $out "# chain scan_in scan_out flops; then one line per element in shift or
 puts $out [join $chain_lines \n]
 close $out
 
-# Legalise the new cells around the held ones
+# Legalise the new cells around the held ones, with room between them
+# Placed at the centres of their pins, the cones' cells piled up about 120 to a 10 um square, and
+# detailed routing around those piles stalled near 1,800 violations (record eco-iae-02).
+set new_cell_names {}
+foreach inst $new_insts { lappend new_cell_names [$inst getName] }
+set_placement_padding -instances [get_cells $new_cell_names] -left $::env(IAE_PADDING) -right $::env(IAE_PADDING)
 detailed_placement
 check_placement -verbose
 
