@@ -2,6 +2,8 @@
 
 IAE_START = $(FLOW_WORK)/results/asap7/mojarra_dce/eco
 IAE_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce/iae
+IAE_PATCHED = $(FLOW_WORK)/results/asap7/mojarra_dce/iae_patch
+IAE_PATCHED_PARASITICS = $(FLOW_WORK)/iae_patch_parasitics
 IAE_LOGS = $(FLOW_WORK)/logs/asap7/mojarra_dce/iae
 IAE_WORK = $(FLOW_WORK)/iae_eco
 IAE_START_PARASITICS = $(FLOW_WORK)/iae_start_parasitics
@@ -11,13 +13,13 @@ IAE_SETUP_MARGIN ?= 50
 IAE_HOLD_MARGIN ?= 10
 # New cells are placed by incremental global placement at this target density, and padded by a
 # site on each side when legalised (record eco-iae-02)
-IAE_DENSITY ?= 0.6
+IAE_DENSITY ?= 0.7
 IAE_PADDING ?= 1
 IAE_SETUP_GUARD ?= 45
 IAE_CONE_LIBS = $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*
 IAE_NETLIST = env FLOW_PLATFORM=$(FLOW_PLATFORM) openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/iae_netlist.tcl
 
-.PHONY: iae-synth iae-patch iae-patch-selftest iae-eco iae-route iae-final-timing iae-vt
+.PHONY: iae-synth iae-patch iae-patch-selftest iae-eco iae-final-timing iae-vt
 
 # Synthesize the patched RTL with the frozen synthesis script
 iae-synth:
@@ -40,28 +42,45 @@ iae-patch-selftest:
 	python3 $(FLOW_ROOT)/flow/iae_cones.py --start $(IAE_WORK)/start.txt --new $(IAE_WORK)/new.txt \
 	  --liberty $(IAE_CONE_LIBS) --patch $(IAE_WORK)/selftest/iae.patch --work $(IAE_WORK)/selftest --selftest
 
-# Apply the patch on the start database, place, stitch and repair, with sign-off's parasitics of the start
+# Apply the patch on the start database, place, stitch and repair, with sign-off's parasitics of the
+# start, and route it as the variant iae_patch; then repair timing on that routed database with the
+# timing ECO and sign-off's parasitics of it, as the variant iae
+# The patch session's estimates missed long new nets at SS: run 3 read +42.5 ps there and the routed
+# block -102.8 ps (record eco-iae-02), so the last repair times extracted wires.
 iae-eco: iae-patch
-	mkdir -p $(IAE_RESULTS) $(IAE_LOGS)
+	mkdir -p $(IAE_PATCHED) $(IAE_LOGS)
 	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=eco \
 	  --out $(IAE_START_PARASITICS) -j 3
-	env IAE_START=$(IAE_START) IAE_RESULTS=$(IAE_RESULTS) IAE_PATCH=$(IAE_WORK)/iae.patch \
+	env IAE_START=$(IAE_START) IAE_RESULTS=$(IAE_PATCHED) IAE_PATCH=$(IAE_WORK)/iae.patch \
 	  ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" ECO_FAST_LIBS="$(FLOW_FF_LIBS)" ECO_DONT_USE="$(FLOW_DONT_USE)" \
 	  ECO_SPEF_DIR=$(IAE_START_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(IAE_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(IAE_HOLD_MARGIN) ECO_SETUP_GUARD=$(IAE_SETUP_GUARD) \
 	  IAE_DENSITY=$(IAE_DENSITY) IAE_PADDING=$(IAE_PADDING) \
 	  MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/iae_eco.tcl 2>&1 | tee $(IAE_LOGS)/6_0_iae_eco.log; test $${PIPESTATUS[0]} -eq 0
-	$(MAKE) iae-route FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES)
-
-# Route the changed nets incrementally and fill, as the timing ECO does, then the flow's final report and GDS
-iae-route:
-	rm -f $(IAE_LOGS)/6_0_iae_route.log; status=2; \
-	while [ $$status -eq 2 ]; do \
-	  env ECO_RESULTS=$(IAE_RESULTS) ECO_THREADS=$(FLOW_CORES) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco_route.tcl 2>&1 \
-	    | tee -a $(IAE_LOGS)/6_0_iae_route.log; status=$${PIPESTATUS[0]}; \
-	done; test $$status -eq 0
+	$(MAKE) iae-route-one FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES) IAE_ROUTE_RESULTS=$(IAE_PATCHED) IAE_ROUTE_LOG=$(IAE_LOGS)/6_0_iae_route.log
+	cp $(IAE_PATCHED)/6_1_fill.odb $(IAE_PATCHED)/5_route.odb
+	cp $(IAE_PATCHED)/6_1_fill.odb $(IAE_PATCHED)/6_final.odb
+	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=iae_patch \
+	  --out $(IAE_PATCHED_PARASITICS) -j 3
+	env FLOW_RESULTS=$(IAE_PATCHED) ECO_RESULTS=$(IAE_RESULTS) ECO_THREADS=$(FLOW_CORES) ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" \
+	  ECO_FAST_LIBS="$(FLOW_FF_LIBS)" ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_SPEF_DIR=$(IAE_PATCHED_PARASITICS)/parasitics \
+	  ECO_SETUP_MARGIN=$(IAE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(IAE_HOLD_MARGIN) MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  ECO_SETUP_GUARD=$(IAE_SETUP_GUARD) MOJARRA_ROOT=$(FLOW_ROOT) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit $(FLOW_ROOT)/flow/eco.tcl 2>&1 \
+	  | tee $(IAE_LOGS)/6_0_iae_timing.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(IAE_PATCHED)/iae_changes.txt $(IAE_RESULTS)/iae_changes.txt
+	$(MAKE) iae-route-one FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES) IAE_ROUTE_RESULTS=$(IAE_RESULTS) IAE_ROUTE_LOG=$(IAE_LOGS)/6_0_iae_timing_route.log
 	$(FLOW_ORFS) FLOW_VARIANT=iae do-6_final.sdc do-6_report do-gds
+
+# Route the changed nets incrementally and fill, as the timing ECO does
+.PHONY: iae-route-one
+iae-route-one:
+	rm -f $(IAE_ROUTE_LOG); status=2; \
+	while [ $$status -eq 2 ]; do \
+	  env ECO_RESULTS=$(IAE_ROUTE_RESULTS) ECO_THREADS=$(FLOW_CORES) $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/eco_route.tcl 2>&1 \
+	    | tee -a $(IAE_ROUTE_LOG); status=$${PIPESTATUS[0]}; \
+	done; test $$status -eq 0
 
 # The flow's last timing of the iae variant, in a folder of its own
 iae-final-timing:

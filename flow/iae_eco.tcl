@@ -305,6 +305,12 @@ foreach item $clock_sinks {
   if {$best eq ""} { utl::error FLW 968 "No clock leaf with flops below $net_name for $path" }
   set leaf [[$best findITerm CLK] getNet]
   $iterm connect $leaf
+
+  # Put the register beside that flop, close to its leaf buffer
+  # Left where global placement put them, five new registers on one leaf took its clock slew at
+  # TT to 84.9 ps, over the 60 ps limit (record eco-iae-02).
+  $inst setLocation {*}[$best getLocation]
+  $inst setPlacementStatus PLACED
   dict set leaf_of [$inst getName] [$leaf getName]
   dict set neighbour_of [$inst getName] [$best getName]
   puts "iae-eco: [$inst getName] on clock leaf [$leaf getName], after [$best getName] in its chain"
