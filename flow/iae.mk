@@ -3,7 +3,6 @@
 IAE_START = $(FLOW_WORK)/results/asap7/mojarra_dce/eco
 IAE_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce/iae
 IAE_PATCHED = $(FLOW_WORK)/results/asap7/mojarra_dce/iae_patch
-IAE_PATCHED_PARASITICS = $(FLOW_WORK)/iae_patch_parasitics
 IAE_LOGS = $(FLOW_WORK)/logs/asap7/mojarra_dce/iae
 IAE_WORK = $(FLOW_WORK)/iae_eco
 IAE_START_PARASITICS = $(FLOW_WORK)/iae_start_parasitics
@@ -19,7 +18,7 @@ IAE_SETUP_GUARD ?= 45
 IAE_CONE_LIBS = $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*
 IAE_NETLIST = env FLOW_PLATFORM=$(FLOW_PLATFORM) openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/iae_netlist.tcl
 
-.PHONY: iae-synth iae-patch iae-patch-selftest iae-eco iae-final-timing iae-vt
+.PHONY: iae-synth iae-patch iae-patch-selftest iae-eco iae-changes iae-frozen-except iae-final-timing iae-vt
 
 # Synthesize the patched RTL with the frozen synthesis script
 iae-synth:
@@ -59,19 +58,41 @@ iae-eco: iae-patch
 	  MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/iae_eco.tcl 2>&1 | tee $(IAE_LOGS)/6_0_iae_eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) iae-route-one FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES) IAE_ROUTE_RESULTS=$(IAE_PATCHED) IAE_ROUTE_LOG=$(IAE_LOGS)/6_0_iae_route.log
-	cp $(IAE_PATCHED)/6_1_fill.odb $(IAE_PATCHED)/5_route.odb
-	cp $(IAE_PATCHED)/6_1_fill.odb $(IAE_PATCHED)/6_final.odb
-	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=iae_patch \
-	  --out $(IAE_PATCHED_PARASITICS) -j 3
-	env FLOW_RESULTS=$(IAE_PATCHED) ECO_RESULTS=$(IAE_RESULTS) ECO_THREADS=$(FLOW_CORES) ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" \
-	  ECO_FAST_LIBS="$(FLOW_FF_LIBS)" ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_SPEF_DIR=$(IAE_PATCHED_PARASITICS)/parasitics \
+	$(MAKE) iae-timing-pass FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES) IAE_PASS_IN=iae_patch IAE_PASS_OUT=iae_timed
+	$(MAKE) iae-timing-pass FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES) IAE_PASS_IN=iae_timed IAE_PASS_OUT=iae
+	$(FLOW_ORFS) FLOW_VARIANT=iae do-6_final.sdc do-6_report do-gds
+	$(MAKE) iae-changes FLOW_WORK=$(FLOW_WORK)
+
+# Print what the whole ECO added, removed, resized and moved against release 1.1's database
+iae-changes:
+	env IAE_START_ODB=$(IAE_START)/6_final.odb IAE_FINAL_ODB=$(IAE_RESULTS)/6_final.odb IAE_CHANGES=$(IAE_WORK)/changes.txt \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/iae_changes.tcl
+
+# Write the change list's removed and moved cells and new registers into the configuration's [frozen] except list
+iae-frozen-except: iae-changes
+	python3 $(FLOW_ROOT)/flow/iae_frozen_except.py $(IAE_WORK)/changes.txt $(FLOW_ROOT)/signoff/mojarra_dce_iae.toml
+
+# Repair timing on a routed variant with the timing ECO and sign-off's parasitics of it, and route
+# The first pass read +53.4 ps at SS where the routed result had -0.3 ps (record eco-iae-02), so a
+# second pass repairs the first one's result on its own extraction.
+IAE_PASS_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce
+.PHONY: iae-timing-pass
+iae-timing-pass:
+	cp $(IAE_PASS_RESULTS)/$(IAE_PASS_IN)/6_1_fill.odb $(IAE_PASS_RESULTS)/$(IAE_PASS_IN)/5_route.odb
+	cp $(IAE_PASS_RESULTS)/$(IAE_PASS_IN)/6_1_fill.odb $(IAE_PASS_RESULTS)/$(IAE_PASS_IN)/6_final.odb
+	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=$(IAE_PASS_IN) \
+	  --out $(FLOW_WORK)/$(IAE_PASS_IN)_parasitics -j 3
+	mkdir -p $(IAE_PASS_RESULTS)/$(IAE_PASS_OUT)
+	env FLOW_RESULTS=$(IAE_PASS_RESULTS)/$(IAE_PASS_IN) ECO_RESULTS=$(IAE_PASS_RESULTS)/$(IAE_PASS_OUT) ECO_THREADS=$(FLOW_CORES) \
+	  ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" ECO_FAST_LIBS="$(FLOW_FF_LIBS)" ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_SPEF_DIR=$(FLOW_WORK)/$(IAE_PASS_IN)_parasitics/parasitics \
 	  ECO_SETUP_MARGIN=$(IAE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(IAE_HOLD_MARGIN) MOJARRA_FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	  ECO_SETUP_GUARD=$(IAE_SETUP_GUARD) MOJARRA_ROOT=$(FLOW_ROOT) FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit $(FLOW_ROOT)/flow/eco.tcl 2>&1 \
-	  | tee $(IAE_LOGS)/6_0_iae_timing.log; test $${PIPESTATUS[0]} -eq 0
-	cp $(IAE_PATCHED)/iae_changes.txt $(IAE_RESULTS)/iae_changes.txt
-	$(MAKE) iae-route-one FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES) IAE_ROUTE_RESULTS=$(IAE_RESULTS) IAE_ROUTE_LOG=$(IAE_LOGS)/6_0_iae_timing_route.log
-	$(FLOW_ORFS) FLOW_VARIANT=iae do-6_final.sdc do-6_report do-gds
+	  | tee $(IAE_LOGS)/6_0_$(IAE_PASS_OUT)_timing.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(IAE_PASS_RESULTS)/$(IAE_PASS_IN)/iae_changes.txt $(IAE_PASS_RESULTS)/$(IAE_PASS_OUT)/iae_changes.txt
+	$(MAKE) iae-route-one FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES) IAE_ROUTE_RESULTS=$(IAE_PASS_RESULTS)/$(IAE_PASS_OUT) \
+	  IAE_ROUTE_LOG=$(IAE_LOGS)/6_0_$(IAE_PASS_OUT)_route.log
 
 # Route the changed nets incrementally and fill, as the timing ECO does
 .PHONY: iae-route-one
