@@ -19,6 +19,29 @@ netlist, the LEF, the Liberty files and the chain list byte for byte, and
 signed it off under the release bars. The repository's README gives the
 block's sign-off verdict and what is still open.
 
+The iae build
+-------------
+
+Release 1.2 is the ``iae`` build: release 1.1's routed block with the
+incoming alignment error ECO of Mojarra-DCE interface, section Incoming
+alignment error (iae build). Its views are in ``views/iae/``; those in
+``views/`` stay release 1.1's. To move your top from release 1.1 to the
+``iae`` build, you must:
+
+- connect ``act_data[93:88]`` (cIAE of TCM1 to TCM6) to the overhead
+  inserter, or leave them open if your inserter has no use for them. In
+  release 1.1 they were tied to 0, and they now leave from output
+  registers with the same clock-to-output as the rest of ``act_data``;
+- take the new chain list, ``views/iae/mojarra_dce_scan_chains.txt``:
+  the six new registers are in the chains, which hold 775 or 774 flops;
+- read the new timing models in place of release 1.1's.
+
+The outline, pins, pin layers, supply pins and obstructions are the same,
+and the abstract is equal byte for byte to release 1.1's. The entry read's
+written flag is also corrected in this build (interface, same section).
+Unless a figure names the ``iae`` build, the figures below are release
+1.1's.
+
 Hand-off views
 --------------
 
@@ -180,8 +203,9 @@ south edges. Bus bits go in rising order.
      - route-09
 
 The east pins stop below the event FIFO macro in the north-east corner.
-``act_data[95:88]`` and ``act_kind[1]`` are always 0, and ``scan_en`` is held
-at 0 in the functional mode, so the timing models give these ports no arc.
+``act_data[95:88]`` and ``act_kind[1]`` are always 0 in release 1.1, and ``scan_en`` is held
+at 0 in the functional mode, so the timing models give these ports no arc. In the
+``iae`` build ``act_data[93:88]`` carry cIAE (see `The iae build`_).
 
 Power
 -----

@@ -264,3 +264,8 @@ Records
 - `release-1.1 <release-1.1.rst>`_: ``make signoff`` of a clean checkout of
   commit 784d7c2 and ``signoff run --release``, both SIGNOFF PASS.
 - `ci-12 <ci-12.rst>`_: the landing check of the release 1.1 records.
+- `eco-iae-01 <eco-iae-01.rst>`_: the patch plan of the incoming alignment
+  error ECO, with its cone counts and proofs.
+- `eco-iae-02 <eco-iae-02.rst>`_: the iae ECO runs, their placement,
+  routing and timing, the sign-off of the ``iae`` database, and the
+  before and after table.

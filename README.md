@@ -11,10 +11,38 @@ through a two-clock event FIFO.
 
 ![layout](doc/layout.png)
 
-The picture is drawn from the ECO's routed database of run `release-1.1`:
+The picture is drawn from the `iae` database of run 5 of record eco-iae-02:
 state slices in grey, two rows of facing pairs with pin channels between
 them; the event FIFO macro in the north-east corner; coloured cells by unit
 where the netlist keeps the unit's name, logic in yellow.
+
+**Release 1.2, the `iae` build, is under way and not signed off.** It is
+release 1.1's routed block with a functional ECO for TCM incoming
+alignment error (Mojarra-DCE interface, section Incoming alignment error
+(iae build)): cIAE of TCM1 to TCM6 on `act_data[93:88]`, and no counting of
+errored blocks during IAE. The change is a set of patches in eco/iae that
+`make iae-sources` applies to copies, and `make iae-eco` makes it on
+release 1.1's database (records eco-iae-01 and eco-iae-02). Figures below
+for the `iae` build come from run 5 of record eco-iae-02, on the flow of
+commit 9c562be.
+
+- `signoff run signoff/mojarra_dce_iae.toml`: 29 checks pass, `frozen`
+  and `equiv` among them; two of its goals miss, setup at SS (+31.7 ps
+  against +45 ps) and nets rerouted (2,288 against 2,000). Both are rows of
+  signoff/pending, so it reads SIGNOFF OPEN.
+- `make view-check` fails on the `iae` database: six tie cells left
+  driving unloaded nets, which have no parasitics (signoff/pending). Every
+  arc compared passed. The scan shift, four-state and reset checks pass;
+  idle power, clock tree and SLVT share of the `iae` database were not
+  finished in this session.
+- The patched testbench found a fault of releases 1.0 and 1.1: an entry
+  read's written flag could come from the next packet's context
+  (design review row I7). The `iae` build corrects it.
+- The release run of 1.2 (`make signoff` of a clean checkout of a landed
+  commit, then `--release` of both configurations) has not been made.
+- Hand-off views of the `iae` build are in views/iae; views/ keeps
+  release 1.1's. The layout picture below is drawn from the `iae`
+  database of run 5.
 
 **Release 1.1 is commit 784d7c2. It is signed off: SIGNOFF PASS in
 `make signoff` of a clean checkout and under the release bars, and every
@@ -116,6 +144,9 @@ survive a fresh checkout.
 | `make handoff` | LEF, netlist, SPEF, GDS, scan chain list, SDC per mode and Liberty at SS, TT and FF; the LEF, Liberty and chain list are also committed in views/ |
 | `make view-check` | reads the hand-off views as the top would and times their arcs against the routed block |
 | `make signoff` | the flow to GDS, the timing ECO, the hand-off views, the full `signoff run` and every own check, on the ECO's database |
+| `make iae-sources`, `make iae-bench` | the patched copies of the RTL, model and testbench in build/iae/src, and their bench |
+| `make iae-eco` | the iae ECO on release 1.1's database: resynthesis, patch by proof, placement, two timing passes, routing, as the variant `iae` |
+| `make iae-signoff` | the iae ECO, its views in build/flow_full/handoff_iae, its sign-off and the project checks on its database (part of `make signoff`) |
 | `make layout-picture` | redraws doc/layout.png, a generated file, from a database |
 
 Each own check has a `-selftest` target (`vt-selftest` for the SLVT share)
@@ -153,6 +184,16 @@ that plants a fault and passes only if the check then fails.
   `CONTEXTS`. Nothing was added to reach the planned size.
 
 ## Known weaknesses
+
+- Releases 1.0 and 1.1 can return the entry read's written flag of the
+  packet after the read (design review row I7); only the `iae` build is
+  corrected.
+- The ECO's estimates of the nets it changes read 19 to 100 ps kinder at
+  SS than the routed wires (record eco-iae-02); the iae ECO therefore
+  repairs twice on sign-off's extraction. The cause was not traced.
+- With `--seed 2`, one mutant of the parent table's clock gate enable
+  survives the iae bench; every entry write is also qualified, so it is
+  likely equivalent, but the proof did not finish.
 
 - One mutant survives the bench, within the bars: it keeps a profile
   table's clock gate open more often, and the entry still loads only on a
