@@ -198,8 +198,10 @@ failed: every arc it compared passed, but six tie cells, which drove
 and those nets have no parasitics in the SPEF. The ECO's sweep takes only
 cells of class CORE as logic, and the tie cells are of a tie class. The
 fix, sweeping tie cells too, changes the database and its except list, so
-it was not made in this run. ``make idle-power``, ``make clock-tree`` and
-the SLVT check were still running when this record was written.
+it was not made in this run. ``make idle-power`` passed (idle 1.1115 mW,
+full load 8.4240 mW, 13.19%, limit 15%). ``make clock-tree`` read core_clk
+at SS with insertion delay 292.3 to 369.4 ps and skew 77.1 ps (6,049
+register sinks). The SLVT share of the final database is 6.2% (limit 25%).
 
 Before and after
 ----------------
@@ -226,9 +228,9 @@ Before and after
    * - power at TT (sign-off, macros' stated power included)
      - 77.87 mW
      - 77.98 mW
-   * - idle and full standard-cell power
+   * - idle and full standard-cell power at TT
      - 1.1040 and 8.3151 mW (13.28%)
-     - not measured yet
+     - 1.1115 and 8.4240 mW (13.19%)
    * - routed wire length (sign-off)
      - 422,480 um
      - 444,005 um
