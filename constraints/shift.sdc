@@ -34,10 +34,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The macros have a typical view only, so their delays and checks are derated by 10%.
+# The macros have a typical view only, so their delays are derated by 10% and their setup and
+# hold checks are made 10% longer. The early check factor applies to hold, so 50 ps of hold
+# at a macro input is timed as 55 ps.
 set macro_masters [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_masters
 set_timing_derate -late 1.10 -cell_delay $macro_masters
+set_timing_derate -early 1.10 -cell_check $macro_masters
 set_timing_derate -late 1.10 -cell_check $macro_masters
 
 # Count port budgets from the mean clock arrival

@@ -681,42 +681,50 @@ Resets, gives the full rules. At the ports you see:
      - ``core_rst_n`` alone
      - ``mgmt_rst_n`` alone
    * - ``rec_ready``
-     - falls at the first core_clk edge after the pin falls and rises 2 to
-       3 core_clk cycles after release
+     - falls at the third core_clk edge after the pin falls and rises at
+       the sixth core_clk edge after the pin rises
      - stays high
    * - ``rec_*`` inputs
-     - A packet presented while ``rec_ready`` is low is dropped without a
+     - A packet presented in the cycle in which the pin falls, in the two
+       cycles after it or while ``rec_ready`` is low is dropped without a
        report. A packet in the first cycle with ``rec_ready`` high is
        accepted.
      - accepted as usual
    * - ``act_valid``, ``act_kind``, ``act_data``
-     - ``act_valid`` and ``act_kind`` are 0 from the first core_clk edge
-       after the pin falls until the output of the first packet after
-       release, and ``act_data`` is cleared to 0
+     - Outputs of earlier packets can still appear at the first and second
+       core_clk edges after the pin falls. ``act_valid`` and ``act_kind``
+       are 0 from the third edge until the output of the first packet after
+       release, and ``act_data`` is 0 from the fourth.
      - keep working
    * - ``evt_valid``
      - falls within 4 mgmt_clk cycles of the pin falling and rises only
        once both sides of the FIFO are out of reset and an event has been
        written
-     - falls at the first mgmt_clk edge of the reset and rises with the
-       first event written after release
+     - falls at the third mgmt_clk edge after the pin falls and rises with
+       the first event written after release
    * - ``evt_data``
      - 0 from the fall of ``evt_valid`` until the first event after release
      - 0 from the fall of ``evt_valid`` until the first event after release
    * - events
      - The FIFO is emptied, the first event carries the lost flag, and the
-       first record of every context sends its state. Events of the first
-       packets after release can be lost while the FIFO's write side waits
-       for its read side.
+       first record of every context sends its state.
      - The FIFO is emptied, events that find it not ready are lost, the
        first event carries the lost flag, and the next record of every
        context sends its state.
 
+Each count is one edge higher when the pin's change meets a clock edge.
+After either reset, events of the first packets can be lost while the FIFO's
+write side waits for its read side. It takes events again within 14 cycles
+of the clock of the pin released last plus 8 cycles of the other clock.
+Every register of a domain enters reset on one timed edge of its own clock,
+and a pulse of any width holds the domain in reset for at least two edges.
+
 Scan
 ----
 
-Every flip-flop but the four of the two reset synchronizers is a scan
-flip-flop in one of 8 chains, from ``scan_in[k]`` to ``scan_out[k]``. To
+Every flip-flop but the four asynchronously cleared stages of the two reset
+synchronizers is a scan flip-flop in one of 8 chains, from ``scan_in[k]``
+to ``scan_out[k]``. To
 shift, hold ``scan_en`` at 1 and both reset pins high, and run both clocks
 at 100 MHz from one test clock. In functional operation, tie ``scan_en`` to
 0, which the block's functional constraints assume.
@@ -773,7 +781,8 @@ Estimates and what was not measured
 -----------------------------------
 
 - The SRAM macros have typical-only timing models, so every path through
-  a macro is an estimate. Sign-off derates them by 10% instead of using a
+  a macro is an estimate. Sign-off derates their delays by 10% and
+  lengthens their setup and hold checks by 10%, instead of using a
   corner. The hand-off timing models carry no derate, so their arcs through
   a macro (``evt_ready`` reaches the FIFO macro's read enable) are at the
   typical value.

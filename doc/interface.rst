@@ -399,10 +399,10 @@ are not counted, neither as good nor as bad. The count then restarts with
 the new record's errored block.
 
 While dDEG is 0, a bad second adds 1 to the run and a good second clears
-it; when a bad second brings the run to DEGM, dDEG becomes 1 and the run
-clears. While dDEG is 1, a good second adds 1 to the run and a bad second
-clears it; when a good second brings the run to DEGM, dDEG becomes 0 and
-the run clears. A DEGM of 0 or 1 changes dDEG at the first second that
+it; when a bad second brings the run to DEGM or above, dDEG becomes 1 and
+the run clears. While dDEG is 1, a good second adds 1 to the run and a bad
+second clears it; when a good second brings the run to DEGM or above, dDEG
+becomes 0 and the run clears. A DEGM of 0 or 1 changes dDEG at the first second that
 qualifies. The run is 4 bits wide, so DEGM can be 0 to 15.
 
 Modes
@@ -628,14 +628,21 @@ keeps a stale alarm. A core reset and every FIFO reset set the pending flag
 of every context, because the events that the FIFO held are lost with it.
 
 An engine error is offered to the FIFO in the cycle after the packet's
-check, in a cycle with no record event, and waits in a one-entry buffer
-while the FIFO has no room or a record event takes the cycle. Errors on
-consecutive cycles are therefore all written while the FIFO has room. An
-error that finds the buffer full is lost and sets the lost flag. An error
-that the FIFO refuses stays in the push register and is offered again, so
-while the FIFO is full one error waits there and one more in the buffer. The
-order of an engine-error event against the events of neighbouring records is
-free.
+check. A record event takes the push register first, and an error that
+finds it taken waits in a three-entry buffer. Engine errors are written in
+the order in which their packets arrived. Records are accepted at most one
+every two cycles, and of packets on consecutive cycles only the first is
+accepted, so at most three record events (of the run's first packet and the
+two records before it) fall inside a run of errors on consecutive cycles.
+Errors on consecutive cycles are therefore all written while the FIFO has
+room. An error that the FIFO refuses stays in the push register and is
+offered again, and a record event that meets it is lost, with pending and
+lost flags as for any lost event. While the FIFO is full, one error waits in
+the push register and three more in the buffer, and an error that finds the
+buffer full is lost and sets the lost flag. An engine error that is waiting
+when ``mgmt_rst_n`` falls is kept and written once the FIFO takes events
+again. A core reset discards it. The order of an engine-error event against
+the events of neighbouring records is free.
 
 The lost flag is carried by the next event written and then clears. It is
 set by a core-domain reset, by a FIFO reset from either reset pin, and by
@@ -697,29 +704,44 @@ both pins must be asserted while both clocks run.
    * - reset
      - effect
    * - ``core_rst_n``
-     - ``rec_ready`` falls within a cycle and rises 2 to 3 core_clk cycles
-       after release. Every context returns to its reset word, every flag
-       and the profile table clear, the lost flag sets, every context's
-       pending flag sets, and packets in flight are dropped without output.
-       ``act_valid`` is low from the first core_clk edge after the pin falls
-       until the first packet after release. Because the pending flags are
-       set, the first overhead record of every context after release sends
-       an event with its current defect state. Events of the first packets
-       after release can be lost while the FIFO's write side waits for its
-       read side, with pending and lost flags as for any lost event. The
-       event FIFO is emptied on both sides. ``evt_valid`` falls within 4
-       mgmt_clk cycles of the pin falling and rises again only once both
-       sides are out of reset and an event has been written. The first event
-       carries the lost flag.
+     - The core domain enters reset at the third core_clk edge after the
+       pin falls. ``rec_ready`` falls at that edge. Packets presented in the
+       cycle in which the pin falls and in the two cycles after it are
+       dropped without output, like every packet in flight, and the engine
+       error of such a packet is lost with the FIFO's contents. Outputs of
+       earlier packets can still appear at the first and second edges.
+       ``act_valid`` and ``act_kind`` are 0 from the third edge until the
+       first packet after release, and ``act_data`` is 0 from the fourth.
+       Every context returns to its reset word, every flag and the profile
+       table clear, the lost flag sets and every context's pending flag
+       sets. ``rec_ready`` rises at the sixth core_clk edge after the pin
+       rises. Because the pending flags are set, the first overhead record
+       of every context after release sends an event with its current
+       defect state. The event FIFO is emptied on both sides. ``evt_valid``
+       falls within 4 mgmt_clk cycles of the pin falling and rises again
+       only once both sides are out of reset and an event has been written.
+       The first event written after release carries the lost flag.
    * - ``mgmt_rst_n``
-     - The event FIFO is emptied on both sides and ``evt_valid`` falls
-       within a mgmt_clk cycle. The core domain keeps working. Its FIFO write
-       side stops taking events within a mgmt_clk cycle and 4 core_clk
-       cycles of the pin falling, and sets every context's pending flag, so the next overhead record of every context
-       after the FIFO is ready again sends its current defect state, and an
-       alarm whose clearing event was in the FIFO is never left standing.
-       Events that find the FIFO not ready are lost, with pending and lost
-       flags as above. The first event after release carries the lost flag.
+     - The event FIFO is emptied on both sides. ``evt_valid`` and
+       ``evt_data`` are 0 from the third mgmt_clk edge after the pin falls.
+       The core domain keeps working. Its FIFO write side stops taking
+       events within 3 mgmt_clk cycles and 4 core_clk cycles of the pin
+       falling, and sets every context's pending flag, so the next overhead
+       record of every context after the FIFO is ready again sends its
+       current defect state, and an alarm whose clearing event was in the
+       FIFO is never left standing. Events that find the FIFO not ready are
+       lost, with pending and lost flags as above. The first event written
+       after release carries the lost flag.
+
+Every register of a domain enters reset on the same edge of its own clock,
+and the domain stays in reset for at least two edges, however short the
+pulse. Each edge count above is one higher when the pin's change meets a
+clock edge, because a synchronizer stage then resolves a cycle later.
+
+After either reset, events of the first packets can be lost while the FIFO's
+write side waits for its read side, with pending and lost flags as for any
+lost event. The write side takes events again within 14 cycles of the clock
+of the pin released last plus 8 cycles of the other clock.
 
 A pin reaches the other clock domain only through a synchronizer, so no
 flip-flop of a running domain sees a reset assertion between its clock

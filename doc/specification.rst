@@ -325,8 +325,15 @@ Clocks and resets
 and the macro's read port run on ``mgmt_clk``. The only crossings are the
 FIFO's Gray pointers and its reset handshake, each through ``dce_sync``.
 
-Each pin resets its own domain at once, through that domain's
-``dce_reset_sync``. It reaches the other side of the FIFO only through
+Each pin resets its own domain through that domain's ``dce_reset_sync``.
+Its two stages with an asynchronous clear take the pin at once and release
+it after two edges. Behind them, a first plain flip-flop, which may go
+metastable when the pin falls and has a cycle to settle, and a second one
+feed a registered AND that drives the domain's reset net. That net therefore
+changes only just after a clock edge, so every register of the domain sees
+an assertion on the same timed edge, and a pulse of any width holds it low
+for at least two edges: one to force each clock gate's enable flip-flop on
+and one to clear the bank behind the gate. It reaches the other side of the FIFO only through
 ``dce_sync``, so the running domain sees a reset request on its own clock
 edge. The write side leads the FIFO reset and the read side follows it:
 
@@ -348,7 +355,8 @@ edge. The write side leads the FIFO reset and the read side follows it:
      - set while the mgmt reset is asserted, the request is pending or the
        write side is seen in reset. The read pointer clears while it is 1.
        ``evt_valid`` and the output registers clear already on the terms
-       that set it, so they fall on the first edge of a mgmt reset.
+       that set it, so they fall on the first edge of the mgmt domain's
+       reset.
 
 The flags that each side keeps of the other (the write side in reset, the
 read side in reset, the request) reset to "not seen", so a side never acts
@@ -357,8 +365,9 @@ out of reset and sees the read side out of reset. A core reset therefore
 clears the write pointer only once the read side has stopped reading, and a
 mgmt reset only once the write side has stopped writing.
 
-All flip-flops have synchronous resets except those of the reset
-synchronizers, because no ASAP7 scan flip-flop has an asynchronous reset.
+All flip-flops have synchronous resets except the two asynchronously
+cleared stages of each reset synchronizer, because no ASAP7 scan flip-flop
+has an asynchronous reset.
 
 Every register bank of more than a few flip-flops sits behind a
 ``dce_clock_gate`` (test enable on ``scan_en``) whose enable comes straight
@@ -550,7 +559,8 @@ Timing budgets
      - figure
    * - period and margins
      - 943 ps, 28 ps setup uncertainty, 5% OCV on cells and nets, 10% on
-       the macros, whose views are typical only
+       the macros' delays and on their setup and hold checks, since their
+       views are typical only
    * - R stage
      - 240 ps derated macro data, wire, the select and the merge, about
        500 ps

@@ -6,7 +6,12 @@ FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 override FLOW_WORK := $(abspath $(FLOW_WORK))
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
-FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+# The flow builds the iae build, release 1.2: the RTL with the patches of eco/iae, which make
+# iae-sources writes before synthesis. The list is read when a stage runs.
+FLOW_SOURCES ?= $(FLOW_ROOT)/build/iae/src
+FLOW_VERILOG ?= $$(ls $(FLOW_SOURCES)/rtl/*.sv | sort | tr '\n' ' ')
+# Sign-off configuration whose parasitics the timing ECO and the last timing read
+FLOW_SIGNOFF_CONFIG ?= $(FLOW_ROOT)/signoff/mojarra_dce_iae.toml
 FLOW_PLATFORM := $(FLOW_ROOT)/build/platform/asap7
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/mojarra_dce/$(FLOW_VARIANT)
@@ -50,6 +55,7 @@ platform-selftest: platform
 
 # Stages
 synth: platform
+	$(MAKE) -C $(FLOW_ROOT) iae-sources
 	$(FLOW_ORFS_SYNTH) synth
 	FLOW_STAGE=synth $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_vt.tcl
 
@@ -117,6 +123,11 @@ handoff:
 	  > $(HANDOFF_DIR)/mojarra_dce_scan_chains.txt
 	ls -l $(HANDOFF_DIR)
 
+# SLVT share of the routed database
+.PHONY: vt
+vt:
+	FLOW_STAGE=final $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_vt.tcl
+
 # Show that the SLVT check fails on a database with too many SLVT cells
 vt-selftest:
 	if FLOW_STAGE=place FLOW_VT_SELFTEST=1 $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/report_vt.tcl; then \
@@ -142,7 +153,7 @@ eco: eco-route
 
 eco-route:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=base \
+	signoff run $(FLOW_SIGNOFF_CONFIG) --only parasitics -D flow_work=$(FLOW_WORK) -D variant=base \
 	  --out $(ECO_PARASITICS) -j 3
 	env ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(FLOW_CORES) ECO_SLOW_LIBS="$(FLOW_SS_LIBS)" ECO_FAST_LIBS="$(FLOW_FF_LIBS)" \
 	  ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics \
@@ -164,7 +175,7 @@ FINAL_TIMING_RUN = env MOJARRA_ROOT=$(FLOW_ROOT) FINAL_HOLD_MARGIN=$(FINAL_HOLD_
 .PHONY: final-timing
 final-timing:
 	rm -rf $(FINAL_TIMING); mkdir -p $(FINAL_TIMING)
-	signoff run $(FLOW_ROOT)/signoff/mojarra_dce.toml --only parasitics -D flow_work=$(FLOW_WORK) -D variant=$(FLOW_VARIANT) \
+	signoff run $(FLOW_SIGNOFF_CONFIG) --only parasitics -D flow_work=$(FLOW_WORK) -D variant=$(FLOW_VARIANT) \
 	  --out $(FINAL_TIMING)/extraction -j 3
 	status=0; pids=; \
 	for mode in func shift; do \

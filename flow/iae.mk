@@ -1,4 +1,7 @@
 # Mojarra-DCE incoming alignment error ECO on release 1.1's routed block
+# The Makefile no longer includes this file: the iae build is laid out by the flow from its
+# patched sources. These targets made the ECO database of record eco-iae-02 at commit c3dc304,
+# where the Makefile included them and make signoff built release 1.1 first.
 
 IAE_START = $(FLOW_WORK)/results/asap7/mojarra_dce/eco
 IAE_RESULTS = $(FLOW_WORK)/results/asap7/mojarra_dce/iae

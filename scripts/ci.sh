@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 config=signoff/mojarra_dce.toml
+build_config=signoff/mojarra_dce_iae.toml
 results=build/flow/results/asap7/mojarra_dce/base
 logs=build/flow/logs/asap7/mojarra_dce/base
 placed=$results/3_3_place_gp.odb
@@ -54,18 +55,23 @@ step() {
 # Check that every tool is installed
 step "tools" bash scripts/check_tools.sh
 
+# Write the iae build's sources, which the flow and the checks below read
+step "iae build: patched sources" make iae-sources
+
 # Judge the sources beside the flow
 # The flow takes 8 cores and these steps the other 7.
+export MOJARRA_DESIGN=designs/mojarra_dce_iae.json
 groups=()
 (
   step "four-state simulation after reset" make four-state
   step "four-state simulation fails on a planted fault" make four-state-selftest
   step "reset handshake flops change only on their own clock edge" make reset-probe
-  step "sign-off lock, design, bench, coverage, mutants" \
+  step "reset scenarios with a delay on every reset branch" make reset-branch
+  step "reset branch check fails on the asynchronous reset" make reset-branch-selftest
+  step "iae build: sign-off lock, design, bench, coverage, mutants" \
+    signoff run $build_config --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_iae
+  step "release 1.1 sources: sign-off lock, design, bench, coverage, mutants" \
     signoff run $config --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci
-  step "iae ECO: patched sources" make iae-sources
-  step "iae ECO: sign-off lock, design, bench, coverage, mutants" \
-    signoff run signoff/mojarra_dce_iae.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_iae
 ) &
 groups+=($!)
 
@@ -93,7 +99,7 @@ groups+=($!)
 
 # Judge constraints and taps on the placed database
 step "early sign-off on the placed database" \
-  signoff run $config --early $placed -j 6 --out build/signoff/early
+  signoff run $build_config --early $placed -j 6 --out build/signoff/early
 
 # Wait for every group
 # A group that ends early leaves steps without a verdict, so it counts as a failed step.
