@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 CONFIG := signoff/mojarra_dce.toml
-JOBS ?= 12
+JOBS ?= 10
 # The project's own checks read the iae build's design file, whose sources make iae-sources writes
 export MOJARRA_DESIGN ?= designs/mojarra_dce_iae.json
 

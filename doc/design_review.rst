@@ -263,3 +263,61 @@ afterwards.
      - ``+test=iae``, cases iae_self_parent and iae_entry_read, and
        ``+test=suppress`` with the patched model, which takes bit ``[0]``
        exactly
+
+Event and reset mends
+---------------------
+
+The mends of the ``iae`` build's event path and reset synchronizers
+(eco/iae/rtl-events.patch and eco/iae/rtl-reset.patch) were reviewed by the
+same method, against the interface sections Events and Resets and the
+specification's Clocks and resets. The review sized the error buffer again
+by searching every pattern of records, errors and configuration packets at
+both slot phases with the FIFO's room: the buffer reaches three entries and
+no error is lost. It worked the reset synchronizer through long, short and
+metastable pulses, scan shift and capture, and found it sound. Rows E1 to
+E3 are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The FIFO has room. Records of contexts 50, 51 and 52 arrive two
+       cycles apart, then packets with ``rec_kind`` 3 on four consecutive
+       cycles. While the buffer holds the last two errors, ``mgmt_rst_n``
+       falls. The write side still has room for about 3 mgmt_clk and 4
+       core_clk cycles, so both errors are written and lost with the
+       FIFO's contents. The Events section said that an error waiting when
+       the pin falls is kept.
+     - moderate
+     - The Events section states that an error still waiting when the
+       write side stops taking events is kept, and that one that reaches
+       the FIFO before then is lost, covered by the lost flag. No RTL
+       change.
+     - a directed simulation of the review only; the testbench does not
+       place errors in the buffer as the pin falls
+   * - E2
+     - The scan paragraph of the interface excluded "the four flip-flops
+       of the two reset synchronizers", while each synchronizer now has
+       five flip-flops, three of them scan flip-flops.
+     - minor
+     - The paragraph excludes the two asynchronously cleared stages of
+       each synchronizer.
+     - ``make scan-shift`` and the chain list of the ``iae`` build
+   * - E3
+     - A packet in the cycle in which ``core_rst_n`` falls, or in either
+       of the next two, sees ``rec_ready`` high and is dropped without
+       output or report, because the reset reaches the logic at the third
+       edge. ``rec_ready`` cannot fall earlier without a path from an
+       asynchronously cleared flip-flop to an output port.
+     - minor
+     - None in the RTL. The interface and the integration notes state the
+       three dropped cycles.
+     - ``+test=core_reset`` checks that ``act_valid`` is 0 from the
+       third edge; that the three packets leave no output and no state
+       was shown by a directed simulation only

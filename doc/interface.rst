@@ -639,10 +639,12 @@ room. An error that the FIFO refuses stays in the push register and is
 offered again, and a record event that meets it is lost, with pending and
 lost flags as for any lost event. While the FIFO is full, one error waits in
 the push register and three more in the buffer, and an error that finds the
-buffer full is lost and sets the lost flag. An engine error that is waiting
-when ``mgmt_rst_n`` falls is kept and written once the FIFO takes events
-again. A core reset discards it. The order of an engine-error event against
-the events of neighbouring records is free.
+buffer full is lost and sets the lost flag. An engine error that is still
+waiting when the FIFO's write side stops taking events after ``mgmt_rst_n``
+falls (see Resets) is kept and written once the FIFO takes events again. One
+that reaches the FIFO before then is lost with its contents, and the lost
+flag covers it. A core reset discards every waiting error. The order of an
+engine-error event against the events of neighbouring records is free.
 
 The lost flag is carried by the next event written and then clears. It is
 set by a core-domain reset, by a FIFO reset from either reset pin, and by
@@ -765,9 +767,9 @@ Scan
 
 In functional operation ``scan_en`` is 0 and ``scan_in`` is ignored. With
 ``scan_en`` at 1, every flip-flop shifts in one of 8 chains from
-``scan_in[k]`` to ``scan_out[k]``, except the four flip-flops of the two
-reset synchronizers. Those keep their asynchronous reset, which no ASAP7
-scan flip-flop has. In shift mode both clock ports run at 100 MHz and both
+``scan_in[k]`` to ``scan_out[k]``, except the two asynchronously cleared
+stages of each reset synchronizer. Those keep their asynchronous reset,
+which no ASAP7 scan flip-flop has. In shift mode both clock ports run at 100 MHz and both
 reset pins are held inactive. A lock-up latch adds no cycle where a chain
 passes from one clock to the other. The chain list is a hand-off file of the
 build.

@@ -16,7 +16,19 @@
          server_fail[c] = 0;
          parent[c] = '0;
          parent_valid[c] = 0;
-@@ -147,6 +145,13 @@
+@@ -89,6 +87,11 @@
+         pending[c] = 1;
+     endfunction
+ 
++    // Set the pending flag of a context whose record event was lost
++    function void event_lost(int c);
++      pending[c] = 1;
++    endfunction
++
+     // Note a second boundary seen at the port
+     function void mark_second();
+       second_pending = 1;
+@@ -147,6 +150,13 @@
        return d;
      endfunction
  
@@ -30,7 +42,7 @@
      static function defects_t word_defects(state_word_t w);
        defects_t d;
        for (int level = 0; level < LEVELS; level++)
-@@ -155,7 +160,7 @@
+@@ -155,7 +165,7 @@
      endfunction
  
      // Run STAT, BDI and dDEG rules of one level for one record
@@ -39,7 +51,7 @@
        logic [2:0] stat;
        bit bdi;
        bit errored;
-@@ -196,6 +201,10 @@
+@@ -196,6 +206,10 @@
          f[10:8] = f[10:8] + 3'd1;
        end
  
@@ -50,7 +62,7 @@
        // Close the previous second or count into the current one
        if (close_second) begin
          bad = (degthr[profile] != 20'd0) && (f[31:12] >= degthr[profile]);
-@@ -271,7 +280,7 @@
+@@ -271,7 +285,7 @@
          logic [15:0] field;
          logic [31:0] crc;
          field = data[16*level+16 +: 16];
@@ -59,7 +71,7 @@
          crc = w[64*level +: 32];
          if (restart)
            crc = crc32_byte(32'hFFFFFFFF, field[15:8]);
-@@ -345,10 +354,13 @@
+@@ -345,10 +359,13 @@
        out[86] = ssf;
        out[87] = ssf || any_tsf;
  
@@ -74,7 +86,7 @@
        server_fail[c] = fail_flag;
        second_flag[c] = 1;
  
-@@ -389,7 +401,6 @@
+@@ -389,7 +406,6 @@
            end
            words[c] = set_fields(w, level, f);
            written[c] = 1;
@@ -82,7 +94,7 @@
            pending[c] = 1;
          end
          4'd1: begin
-@@ -400,7 +411,6 @@
+@@ -400,7 +416,6 @@
            parent[c] = data[23:16];
            parent_valid[c] = data[24];
            written[c] = 1;
@@ -90,7 +102,7 @@
            pending[c] = 1;
          end
          4'd2: begin
-@@ -413,9 +423,7 @@
+@@ -413,9 +428,7 @@
            server_fail[c] = 0;
            parent[c] = '0;
            parent_valid[c] = 0;
@@ -101,7 +113,7 @@
            pending[c] = 1;
          end
          default: ;
-@@ -426,17 +434,14 @@
+@@ -426,17 +439,14 @@
      function void run_read(logic [127:0] data, ref packet_result_t r);
        int c;
        logic [63:0] value;
@@ -119,7 +131,7 @@
          value[1] = server_fail[c];
          value[9:2] = parent[c];
          value[10] = parent_valid[c];
-@@ -447,18 +452,12 @@
+@@ -447,18 +457,12 @@
          value[24] = tim_enable[profile];
        end
  
