@@ -22,25 +22,28 @@ block's sign-off verdict and what is still open.
 The iae build
 -------------
 
-Release 1.2 is the ``iae`` build: release 1.1's routed block with the
-incoming alignment error ECO of Mojarra-DCE interface, section Incoming
-alignment error (iae build). Its views are in ``views/iae/``; those in
-``views/`` stay release 1.1's. To move your top from release 1.1 to the
-``iae`` build, you must:
+Release 1.2 is the ``iae`` build: the RTL with the patches of eco/iae,
+laid out by the same flow (run layout-iae-01). It adds the incoming
+alignment error of Mojarra-DCE interface, section Incoming alignment error
+(iae build), and mends faults of releases 1.0 and 1.1 in the event path and
+the reset synchronizers (interface, sections Events and Resets). Its views
+are in ``views/iae/``; those in ``views/`` stay release 1.1's. To move your
+top from release 1.1 to the ``iae`` build, you must:
 
 - connect ``act_data[93:88]`` (cIAE of TCM1 to TCM6) to the overhead
   inserter, or leave them open if your inserter has no use for them. In
   release 1.1 they were tied to 0, and they now leave from output
   registers with the same clock-to-output as the rest of ``act_data``;
-- take the new chain list, ``views/iae/mojarra_dce_scan_chains.txt``:
-  the six new registers are in the chains, which hold 775 or 774 flops;
-- read the new timing models in place of release 1.1's.
+- take the new chain list, ``views/iae/mojarra_dce_scan_chains.txt``,
+  whose 8 chains hold 779 or 778 flops;
+- read the new timing models in place of release 1.1's;
+- allow for the reset edges of `Resets`_, which are two edges later than
+  release 1.1's, and for the three cycles after ``core_rst_n`` falls in
+  which a packet is still taken and then dropped.
 
 The outline, pins, pin layers, supply pins and obstructions are the same,
-and the abstract is equal byte for byte to release 1.1's. The entry read's
-written flag is also corrected in this build (interface, same section).
-Unless a figure names the ``iae`` build, the figures below are release
-1.1's.
+and the abstract is equal byte for byte to release 1.1's. Unless a figure
+names the ``iae`` build, the figures below are release 1.1's.
 
 Hand-off views
 --------------

@@ -193,6 +193,15 @@ a macro path is an estimate too.
      - 0
      - 0 (router and DRC deck)
      - 55.5%, idle power 13.28%, IR drop 1.36%; SIGNOFF PASS in both runs
+   * - layout-iae-01
+     - 70b6cf2
+     - the iae build from synthesis to GDS, timing ECO, sign-off
+     - +53.8 (sign-off)
+     - 0
+     - +9.6 (sign-off, FF; macros' hold at 55 ps)
+     - 0
+     - 0 (router and DRC deck)
+     - 56%, IR drop 1.36%; SIGNOFF PASS, 29 passed
 
 Records
 -------
@@ -269,3 +278,6 @@ Records
 - `eco-iae-02 <eco-iae-02.rst>`_: the iae ECO runs, their placement,
   routing and timing, the sign-off of the ``iae`` database, and the
   before and after table.
+- `layout-iae-01 <layout-iae-01.rst>`_: the iae build with the event and
+  reset mends and the macros' hold derate, laid out by the flow in place of
+  the ECO database, and its sign-off.

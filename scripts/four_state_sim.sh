@@ -34,8 +34,14 @@ if [ "$mode" = "--selftest" ]; then
   source_dir="$work/source"
   rm -rf "$source_dir"
   mkdir -p "$source_dir"
-  cp -r rtl sim "$source_dir/"
-  target="$source_dir/rtl/dce_event_fifo.sv"
+  cp -r sim "$source_dir/"
+  target=""
+  for file in "${files[@]}"; do
+    mkdir -p "$source_dir/$(dirname "$file")"
+    cp "$file" "$source_dir/$file" || fail "cannot copy $file"
+    [ "$(basename "$file")" = dce_event_fifo.sv ] && target="$source_dir/$file"
+  done
+  [ -n "$target" ] || fail "$design lists no dce_event_fifo.sv"
   pattern="^      skid_valid <= 1'b0;\$"
   [ "$(grep -c "$pattern" "$target")" = 1 ] || fail "self-test patch does not match $target"
   sed -i "/$pattern/d" "$target"
