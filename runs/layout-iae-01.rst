@@ -109,11 +109,40 @@ written again from it:
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mojarra_dce_iae: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The project's own checks on the same database and sources:
+Then ``signoff run signoff/mojarra_dce_iae.toml --release -D
+flow_work=<work folder> -j 8`` on the same database, with the locked limits
+beside the checkout and the recorded runs/signoff.csv in place, took
+about 14 minutes (its last check ended at 846 s):
 
 .. code-block:: text
 
-   CHECK_LINES
+   PASS  rebuilt      5 of 5 items passed
+   PASS  lock         2 of 2 items passed
+   PASS  placement, size, structure, grid, design, equiv, parasitics, ... drc, rtl, mutants
+   PASS  goals        5 of 5 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS mojarra_dce_iae: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks on the same database and sources (the idle power
+check with its netlist model compiled without optimization, since the
+optimized build of the grown testbench passed its one-hour limit):
+
+.. code-block:: text
+
+   four_state_sim: PASS
+   reset_probe_sim: PASS each handshake flop changes only on its own clock edge (101 s)
+   reset_branch_sim: PASS every register sees each reset assertion on one edge (103 s)
+   reset_branch_sim: PASS the branch cases caught the planted synchronizer in 7 delayed runs (96 s)
+   view_check: SS 914 arcs compared, 0 outside their tolerance
+   view_check: FF 914 arcs compared, 0 outside their tolerance
+   scan_shift_sim: PASS every chain shifts with its traced length and polarity
+   clock_tree: PASS core_clk insertion delay 364.3 ps, limit 400 ps at SS
+   clock_tree: PASS core_clk skew 75.1 ps, limit 100 ps at SS
+   clock_tree: PASS mgmt_clk insertion delay 156.2 ps, limit 600 ps at SS
+   clock_tree: PASS mgmt_clk skew 21.0 ps, limit 100 ps at SS
+   vt: PASS SLVT share 4.9% is within 25%
+   idle_power: standard-cell power idle 1.1720 mW, full load 8.4458 mW, idle is 13.88% of full load (limit 15%)
+   idle_power: PASS
 
 Before and after
 ----------------
@@ -151,7 +180,13 @@ Before and after
      - 779 and 778 flops
    * - view check
      - failed on six unloaded tie cells
-     - passes
+     - passes, 914 arcs at SS and at FF
+   * - idle power
+     - 13.19%
+     - 13.88%
+   * - core_clk tree at SS
+     - 369.4 ps, skew 77.1 ps
+     - 364.3 ps, skew 75.1 ps
    * - sign-off
      - SIGNOFF OPEN (two goals pending)
      - SIGNOFF PASS, 29 passed
@@ -160,6 +195,7 @@ Not done
 --------
 
 ``make signoff`` of a clean checkout of the landed commit was not run, and
-the databases of this run were not rebuilt from one. The review of the
+the databases of this run were not rebuilt from one. The ``--release`` run
+judged this run's database, not one built from a clean checkout. The review of the
 mends (design review rows E1 to E3) found one promise of the interface
 that the testbench does not test (row E1).

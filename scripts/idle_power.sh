@@ -117,8 +117,10 @@ EOF
   else
     echo "idle_power: compiling the bench on the netlist with Verilator (about 20 minutes)"
     rm -rf "$simulator"
-    timeout 3600 verilator --binary --timing --trace --trace-depth 3 --trace-underscore -j 4 --build-jobs 4 \
-      -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --timescale 1ns/1ps --top-module "$bench_top" \
+    # Compile without optimization and in many files: optimized, the model's root file took over
+    # an hour to compile.
+    timeout 3600 verilator --binary --timing --trace --trace-depth 3 --trace-underscore -j 8 --build-jobs 12 \
+      --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --timescale 1ns/1ps --top-module "$bench_top" \
       -Mdir "$simulator" -o power_sim "${sources[@]}" > "$work/verilate.log" 2>&1 \
       || { tail -20 "$work/verilate.log"; fail "Verilator could not build the netlist simulation (see $work/verilate.log)"; }
     echo "$fingerprint" > "$simulator/fingerprint"

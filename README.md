@@ -18,9 +18,10 @@ coloured cells by unit where the netlist keeps the unit's name, logic in
 yellow.
 
 **Release 1.2 is the `iae` build, laid out by the flow (run layout-iae-01,
-runs/layout-iae-01.rst). Its sign-off reads SIGNOFF PASS (29 passed), and every project
-check passes on its database.** The build is the locked RTL with the
-patches of eco/iae, which `make iae-sources` applies to copies:
+runs/layout-iae-01.rst). Its sign-off reads SIGNOFF PASS (29 passed, and
+30 under the release bars with `--release`), and every project check
+passes on its database.** The build is the locked RTL with the patches of
+eco/iae, which `make iae-sources` applies to copies:
 
 - cIAE of TCM1 to TCM6 on `act_data[93:88]`, and no counting of errored
   blocks during IAE (Mojarra-DCE interface, section Incoming alignment
@@ -78,13 +79,13 @@ so they are estimates.
 | memories | at most 14 macros | 13 (12 x 256x64, 1 x 64x64) | layout-iae-01 |
 | outline | twice as wide as tall, die at most 26,904 um2 | die 229.973 x 116.987 um (26,904 um2), core 225.882 x 112.590 um, set explicitly; abstract equal byte for byte to release 1.1's | layout-iae-01 |
 | utilization | 53% at the start | 56% routed (flow report; 55.5%) | layout-iae-01 |
-| SLVT share | at most 25% of cells | 11.9% at synthesis, SLVT_FINAL at the final database (5.8%) | layout-iae-01 |
-| size | about 46,000 instances | 32,103 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); ROUTED_CELLS placed and routed (35,131) | layout-iae-01 |
+| SLVT share | at most 25% of cells | 11.9% at synthesis, 4.9% at the final database (5.8%) | layout-iae-01 |
+| size | about 46,000 instances | 32,103 cells at synthesis with CONTEXTS 256, the largest size (short of the plan); 35,414 placed and routed (35,131) | layout-iae-01 |
 | hold buffers | not specified | 1,353 inserted (1,047 after the tree, 237 at global route, 69 by the timing ECO); 1,261 in release 1.1's routed block | layout-iae-01 |
 | coverage | 90% of lines and branches | 98.7% of lines, 97.5% of branches (98.7%, 97.4%) | layout-iae-01 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the same) | layout-iae-01 |
-| idle power | at most 15% of full load | IDLE_FIGURE | layout-iae-01 |
-| clock tree | insertion 400 ps, skew 100 ps at SS | CLOCK_FIGURE | layout-iae-01 |
+| idle power | at most 15% of full load | 13.88% (1.1720 of 8.4458 mW standard-cell power at TT, routed SPEF, zero-delay activity): 1.12 points of margin (13.28%) | layout-iae-01 |
+| clock tree | insertion 400 ps, skew 100 ps at SS | core_clk 364.3 ps and 75.1 ps, mgmt_clk 156.2 ps and 21.0 ps (`make clock-tree`, flow SPEF; 366.3, 74.6, 154.0 and 22.2 ps) | layout-iae-01 |
 | port registers | within 5% of the period (47.2 ps) of their mean clock arrival | 26.9 ps at SS (38.0 ps) | layout-iae-01 |
 | clock-pin slew | at most 60 ps at TT | 22.8 ps (23.2 ps) | layout-iae-01 |
 | scan | 8 chains, full scan | 8 chains of 778 to 779 flops along the clock tree, 2 lock-up latches; shift simulation passes on the routed netlist | layout-iae-01 |
@@ -95,7 +96,7 @@ so they are estimates.
 | detailed routing | fits a session | 19 min 38 s on 10 threads, beside other work (33 min 14 s on 12 threads) | layout-iae-01 |
 | `make signoff` | the `iae` build's flow to GDS, the timing ECO, the hand-off views, the full `signoff run` of signoff/mojarra_dce_iae.toml and every own check, on the ECO's database |
 | hand-off views | built from the signed-off database, checked | views/iae (LEF, Liberty at SS, TT, FF, chain list) written from this run's database; `[[rebuilt]]` and the view check pass | layout-iae-01 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 passed in `signoff run --record` of this run's database, `lock` among them; signoff/pending has no rows | layout-iae-01 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 passed in `signoff run --record` of this run's database, `lock` among them, and 30 passed with `--release`; signoff/pending has no rows | layout-iae-01 |
 
 ## Using the repository
 
@@ -149,13 +150,13 @@ that plants a fault and passes only if the check then fails.
 
 ## Open items
 
-- Release 1.2 has not been through `make signoff` of a clean checkout, nor
-  `signoff run --release`. Its figures come from run layout-iae-01, whose
+- Release 1.2 has not been through `make signoff` of a clean checkout. Its
+  figures and its `--release` verdict come from run layout-iae-01, whose
   flow steps are those of `make signoff JOBS=10`.
 - `make ci` now also judges the `iae` build's sources and runs the reset
-  branch check and its self-test. On the machines of this project the
-  previous steps took 456 to 461 s (the landing runs of the last stops);
-  the new steps were not timed together in CI before this landing.
+  branch check and its self-test. `.ci/run` on a clean clone of commit
+  58166f2, with an empty HOME, passed its 17 steps in 800 s (the flow
+  through global placement 539 s of it), within the 20 minutes aimed at.
 - The netlist has 32,103 cells against the plan's 46,000 at the largest
   `CONTEXTS`. Nothing was added to reach the planned size.
 
@@ -209,10 +210,12 @@ that plants a fault and passes only if the check then fails.
 - Idle power comes from zero-delay gate-level runs, so glitches are not
   counted. In idle only the clocks and the gates' clock pins toggle, so
   glitches add to the full-load figure alone, and the ratio can only fall
-  with them: zero-delay activity needs no margin of its own. The 1.72
-  points of margin (release-1.1, routed) are kept for what the figure does
-  not cover either: TT only, and the flow's extraction rather than
-  sign-off's.
+  with them: zero-delay activity needs no margin of its own. The 1.12
+  points of margin (layout-iae-01, routed; 1.72 in release 1.1) are kept
+  for what the figure does not cover either: TT only, and the flow's
+  extraction rather than sign-off's. The check now compiles its netlist
+  model without optimization, since the optimized build took over an
+  hour.
 - Sign-off's power, IR drop and every timing path through a macro rest on
   the macros' typical-only views and stated power, so those figures are
   estimates. DRC ran the deck on 56 of the die's 276 windows (sign-off's
