@@ -41,7 +41,8 @@ eco/iae, which `make iae-sources` applies to copies:
 come from run layout-iae-01: `make final` and `make eco-route` at 10
 threads on the flow of commit 70b6cf2 (the flow steps of
 `make signoff JOBS=10`), then `signoff run signoff/mojarra_dce_iae.toml
---record` and the project checks on its database. What was not done:
+--record` and the project checks, with the sources and scripts of commit
+279ba7b, on its database. What was not done:
 `make signoff` of a clean checkout of the landed commit. The build's views
 are in views/iae; views/ keeps release 1.1's.
 
