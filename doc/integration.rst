@@ -38,8 +38,9 @@ top from release 1.1 to the ``iae`` build, you must:
   whose 8 chains hold 779 or 778 flops;
 - read the new timing models in place of release 1.1's;
 - allow for the reset edges of `Resets`_, which are two edges later than
-  release 1.1's, and for the three cycles after ``core_rst_n`` falls in
-  which a packet is still taken and then dropped.
+  release 1.1's, and three later for the rise of ``rec_ready``, and for
+  the three cycles after ``core_rst_n`` falls in which a packet is still
+  taken and then dropped.
 
 The outline, pins, pin layers, supply pins and obstructions are the same,
 and the abstract is equal byte for byte to release 1.1's. Unless a figure

@@ -153,7 +153,8 @@ its context is below ``CONTEXTS``, and its fields are legal for its kind.
 Any other packet seen while ``rec_ready`` is high is discarded with no state
 change and reported by an engine-error event. A packet presented while
 ``rec_ready`` is low is dropped without any report, because the logic that
-could report it is in reset.
+could report it is in reset. So is a packet presented in the cycle in which
+``core_rst_n`` falls or in the two cycles after it (see `Resets`_).
 
 Spacing
 ~~~~~~~
